@@ -1,0 +1,179 @@
+Aldeyjarfoss-RTU specification
+==============================
+
+Aldeyjarfoss-RTU is the instance ray-transform unit of a ray-tracing core. When
+traversal reaches an instance leaf, it hands us a ray slot and the instance's 3x4
+world-to-object matrix. We read the ray and its error terms from a ray-state bank,
+transform origin and direction into object space in FP32, bound the error of each new
+coordinate in FP16 rounded upward, and pass the result to the box and triangle test
+unit. That unit widens its bounds by the error terms, so no hit is lost at a seam
+between instances. For a nested instance the result is also written back to the slot,
+so that the next level starts from it.
+
+The block runs at 1.1 GHz in ASAP7 (909 ps at SS, 0.63 V, 100 C) and takes one
+hand-off per cycle. It is built as eight hardened tiles and a top that holds the spine
+logic and four SRAM banks.
+
+This document is the plan that the RTL, the testbench and the layout follow. The
+arithmetic is in :doc:`arithmetic`, everything visible at the ports in
+:doc:`interface`, the floorplan and power grid in :doc:`floorplan`, and the review
+of the plan in :doc:`design_review`.
+
+Units
+-----
+
+====================================  ===================================================
+module                                job
+====================================  ===================================================
+``rtu_top``                           ports, clocking, reset distribution, instances
+``rtu_intake``                        hand-off and dispatch skid buffers, slot ordering
+``rtu_bank_arbiter``                  scoreboard, bank choice, write buffers, read data
+``rtu_bank_ram``                      wrapper of one ``fakeram7_64x256`` with the BIST mux
+``rtu_operand``                       read-data and matrix register, job dealing, advance
+``rtu_tile`` (8 copies)               FP32 dot product and FP16 error bound, one per cycle
+``rtu_merge``                         gathers six coordinates, output buffer, write-back
+``rtu_apb_regs``                      APB registers, counters read as snapshots
+``rtu_mbist``                         March C- engine for the four banks
+``rtu_clock_gate``                    wrapper of the ASAP7 integrated clock gate
+``rtu_sync``, ``rtu_reset_sync``      two-flop synchronizer, reset synchronizer
+====================================  ===================================================
+
+The instance names are fixed: ``u_tile_0`` to ``u_tile_3`` form the south row from
+west to east, ``u_tile_4`` to ``u_tile_7`` the north row, and ``u_bank_0`` to
+``u_bank_3`` each hold one macro as ``u_ram``. ``MULTIPLIERS_PER_TILE`` in ``rtu_pkg``
+sets the tile's multipliers. Only 3 is built (see Sizing).
+
+Data flow and pipeline
+----------------------
+
+Slot ``s`` lives in bank ``s[1:0]`` at word ``s[7:2]``, so consecutive slots fall in
+different banks. A bank word holds the ray in bits 0 to 191 as ``dsp_ray`` does, and
+the four error terms in bits 192 to 255 as ``bt_err`` does.
+
+The table counts clock edges from the one at which a hand-off transfers.
+
+====  ==============================================================  ============
+edge  stage                                                           place
+====  ==============================================================  ============
+0     hand-off captured in the intake                                 spine, west
+1     scoreboard checked, bank chosen, address captured by the macro  spine
+2     read word in the read-data register, matrix beside it           spine centre
+3     operands in the tile input registers                            tile
+4-5   three FP32 products; error products ``B_j``                     tile
+6-7   ``s1`` and ``s2``; ``M`` and ``T1``; first error sums           tile
+8-9   ``r``; error partial sum ``P``                                  tile
+10-11 ``T2`` and ``E``; tile output register                          tile
+12    tile results in the merge register                              spine, east
+13    output register drives ``bt_valid``                             spine, east
+====  ==============================================================  ============
+
+The earliest output transfer is at edge 14, so the latency without contention is 14
+cycles, four fewer than the specification's limit of 18.
+
+Every tile receives the whole operand bundle: matrix (384 bits), origin and
+direction (192), error terms (64), a 3-bit coordinate index and a valid bit. A
+transform needs six coordinates and there are eight tiles, so the operand stage deals
+the six jobs round-robin: job ``c`` of transform ``n`` goes to tile ``(6n + c) mod 8``.
+Each tile is busy three cycles in four. The slot, the level and the first tile of the
+transform (``6n mod 8``) travel beside the tiles in a delay line in the spine, and the
+merge uses that index to rotate the eight tile results into coordinate order.
+
+Every tile input is registered at its port and every tile output leaves from a
+register. Inside the tile, each stage's registers sit behind a clock gate enabled by
+the valid bit of the job that enters the stage, so an idle input cycle never holds an
+older job further down the tile.
+
+Flow control
+------------
+
+Back-pressure comes from one global advance signal. Every stage after the bank read,
+in the spine and in the tiles, moves when the advance is high and holds when it is low.
+
+The advance is computed at the east end of the spine from the free space in the
+output buffer, not from ``bt_ready``. The output buffer holds the output register and
+enough entries for every result that can still arrive after the advance falls. The
+advance is registered once at the east end (A1) and once more at each consumer: the
+tiles' port registers and a second spine register both make A2, so every stage acts on
+the same A2 in the same cycle.
+
+A result therefore always reaches the output buffer and ``bt_valid`` rises without
+waiting for ``bt_ready``, which a receiver may hold low until it sees ``bt_valid``.
+With ``bt_ready`` high, the buffer drains one result per cycle and the advance never
+falls. ``bt_ready`` acts combinationally only on the output register's load enable and
+the buffer's read side.
+
+A bank read is issued only while A1 is high, because A1 in one cycle is A2 in the
+next. Its word is always captured in the read-data register after the bank
+multiplexer in the cycle it appears, and the operand stage takes its data from that
+register. A read is issued only when that register will be free.
+
+Slot ordering
+-------------
+
+Requests to one slot take effect in the order in which they were accepted at the
+ports. In one cycle, a hand-off counts before a dispatch, so it reads the old ray.
+Hand-offs are transformed and leave in the order of acceptance.
+
+The intake holds hand-offs in order. An intake entry and a dispatch skid entry note,
+when accepted, which entries of the other kind for the same slot are already waiting.
+A scoreboard bit per slot is set from the moment a write is committed (a dispatch
+leaving its skid, or the issue of a transform with nonzero level) until the word is in
+the macro. A hand-off waits at the head of the intake while its slot's bit is set or an
+older dispatch to its slot is waiting. A dispatch leaves its skid only while its slot's
+bit is clear and no older hand-off to its slot is waiting. A slot therefore never has
+two pending writes, and a read never needs data from a write buffer.
+
+Banks and write buffers
+-----------------------
+
+Each bank takes one access per cycle. Reads have priority, and writes wait in a
+two-entry write buffer for a cycle without a read. A write takes the bank ahead of a
+read when its buffer is full, or when its oldest entry has waited four cycles. The age
+rule bounds the wait of a dispatch or hand-off behind a buffered write even when
+another slot of the same bank is read in every cycle.
+
+Clocks and resets
+-----------------
+
+``clk`` (909 ps) and ``pclk`` (10 ns) are asynchronous. Control crosses between them
+through ``rtu_sync`` and request and acknowledge handshakes, and multi-bit values cross
+only while held stable under a synchronized flag. Event counters run on ``clk`` and are
+read over APB as a snapshot.
+
+Every register resets synchronously from its domain's synchronized reset, because the
+ASAP7 scan flops have no asynchronous reset. ``rst_n`` and ``presetn`` are asserted
+asynchronously and released through ``rtu_reset_sync``. Valid bits and stage control
+run on the ungated clock, and every clock gate's enable is forced on while the
+synchronized reset is asserted.
+
+What each reset alone does is stated in :doc:`interface`. In short, a core reset empties
+the pipeline, the intake, the write buffers and the output buffer, clears the
+scoreboard, ends a running BIST as aborted, and keeps ``lh_ready``, ``dsp_ready`` and
+``bt_valid`` low. It lasts until the APB half of every handshake has been seen cleared.
+An APB reset returns the registers to their defaults and leaves traffic running.
+
+Modes and test
+--------------
+
+In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both are 1 and
+both clocks run at 10 ns. Full scan replaces every flop but the synchronizers' with a
+scan flop after the floorplan, and the chains are stitched by placement. No chain mixes
+``clk`` and ``pclk`` registers, so no lockup latch is needed. Each tile brings four
+chains to ports on its spine edge. The top adds three ``clk`` chains and one ``pclk``
+chain, so ``scan_in`` and ``scan_out`` have 36 bits. Clock gates take ``scan_en`` on
+their test enable.
+
+Memory BIST writes and checks March C- with solid and checkerboard words in every bank.
+It is started and read over APB. A start first closes ``lh_ready`` and ``dsp_ready``,
+then waits until the intake, pipeline, output buffer and write buffers are empty and
+the scoreboard is clear, with a readable draining status, and only then takes the
+banks. Bank contents are lost.
+
+Sizing
+------
+
+The tile was sized at its first synthesis with three multipliers (see the runs table).
+Two multipliers give fewer cells than three, so whenever three come out below the
+estimate of 26,000 cells, two are further from it, and the plan keeps three. The
+two-multiplier variant is therefore not built, and ``MULTIPLIERS_PER_TILE`` takes only
+the value 3.
