@@ -1,0 +1,30 @@
+// Two-flop synchronizer, each bit crossing on its own
+module rtu_sync #(
+  parameter int               WIDTH       = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [WIDTH-1:0] stage1_q;
+  logic [WIDTH-1:0] stage2_q;
+
+  // The first stage has no reset, so no logic sits between the crossing and the flop
+  always_ff @(posedge clk) begin
+    stage1_q <= data_in;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage2_q <= RESET_VALUE;
+    end else begin
+      stage2_q <= stage1_q;
+    end
+  end
+
+  assign data_out = stage2_q;
+
+endmodule

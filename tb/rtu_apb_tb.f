@@ -1,0 +1,6 @@
+rtl/rtu_pkg.sv
+rtl/rtu_sync.sv
+rtl/rtu_reset_sync.sv
+rtl/rtu_apb_regs.sv
+rtl/rtu_mbist.sv
+tb/rtu_apb_tb.sv
