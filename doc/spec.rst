@@ -59,10 +59,11 @@ edge  stage                                                           place
 1     scoreboard checked, bank chosen, address captured by the macro  spine
 2     read word in the read-data register, matrix beside it           spine centre
 3     operands in the tile input registers                            tile
-4-5   three FP32 products; error products ``B_j``                     tile
-6-7   ``s1`` and ``s2``; ``M`` and ``T1``; first error sums           tile
+4-5   three FP32 products                                             tile
+4-6   error products ``B_j``; ``M`` at edge 6                         tile
+6-7   ``s1`` and ``s2``; ``T1`` and the first error sums              tile
 8-9   ``r``; error partial sum ``P``                                  tile
-10-11 ``T2`` and ``E``; tile output register                          tile
+10-11 ``E`` from ``P`` and ``|r|``; tile output register              tile
 12    tile results in the merge register                              spine, east
 13    output register drives ``bt_valid``                             spine, east
 ====  ==============================================================  ============
@@ -79,7 +80,15 @@ transform (``6n mod 8``) travel beside the tiles in a delay line in the spine, a
 merge uses that index to rotate the eight tile results into coordinate order.
 
 Every tile input is registered at its port and every tile output leaves from a
-register. Inside the tile, each stage's registers sit behind a clock gate enabled by
+register. The tile's reset is registered too, so a tile takes its first job one edge
+after the spine does. The spine never sends one earlier.
+
+The tile forms ``E`` as ``up16(P + 2^-24 |r|)`` without rounding ``T2`` first. This
+equals ``P (+) T2`` bit for bit. ``2^-24 |r|`` is at most ``2^-22 M``, below ``P``,
+so its binary16 step is no coarser than ``P``'s. ``P + T2`` is then the least multiple
+of that step at or above ``P + 2^-24 |r|``, and every binary16 value from there up is a
+multiple of it too, so both sums round up to the same value. The tile bench confirms
+it on every vector. Inside the tile, each stage's registers sit behind a clock gate enabled by
 the valid bit of the job that enters the stage, so an idle input cycle never holds an
 older job further down the tile.
 
@@ -172,8 +181,9 @@ banks. Bank contents are lost.
 Sizing
 ------
 
-The tile was sized at its first synthesis with three multipliers (see the runs table).
-Two multipliers give fewer cells than three, so whenever three come out below the
-estimate of 26,000 cells, two are further from it, and the plan keeps three. The
-two-multiplier variant is therefore not built, and ``MULTIPLIERS_PER_TILE`` takes only
-the value 3.
+The tile was sized at its first synthesis with three multipliers: 17,805 cells and
+2,173 flops before scan and repair (see the runs table). Two multipliers give fewer
+cells than three, so with three already below the estimate of 26,000 cells, two are
+further from it, and the plan keeps three. The two-multiplier variant is therefore not
+built, and ``MULTIPLIERS_PER_TILE`` takes only the value 3. The planned size is
+corrected to the measured counts rather than padded.
