@@ -64,7 +64,9 @@ A dispatch writes ``dsp_ray`` to the slot with four zero error terms.
 
 Without contention the latency from a hand-off transfer to its output transfer is 14
 cycles, and the unit accepts one hand-off per cycle for as long as ``bt_ready`` stays
-high and no two requests in flight meet on one slot.
+high, no two requests in flight meet on one slot, and no buffered write takes a read's
+cycle (see Meetings on one bank). Hand-offs that walk the slots in order never lose a
+cycle to a write, because each bank is then read in one cycle of four.
 
 Meetings on one slot
 --------------------

@@ -29,9 +29,9 @@ module                                job
 ``rtu_intake``                        hand-off and dispatch skid buffers, slot ordering
 ``rtu_bank_arbiter``                  scoreboard, bank choice, write buffers, read data
 ``rtu_bank_ram``                      wrapper of one ``fakeram7_64x256`` with the BIST mux
-``rtu_operand``                       read-data and matrix register, job dealing, advance
+``rtu_operand``                       operand register after the bank mux, job dealing
 ``rtu_tile`` (8 copies)               FP32 dot product and FP16 error bound, one per cycle
-``rtu_merge``                         gathers six coordinates, output buffer, write-back
+``rtu_merge``                         merge register, output stage, advance, write-back
 ``rtu_apb_regs``                      APB registers, counters read as snapshots
 ``rtu_mbist``                         March C- engine for the four banks
 ``rtu_clock_gate``                    wrapper of the ASAP7 integrated clock gate
@@ -52,21 +52,21 @@ the four error terms in bits 192 to 255 as ``bt_err`` does.
 
 The table counts clock edges from the one at which a hand-off transfers.
 
-====  ==============================================================  ============
-edge  stage                                                           place
-====  ==============================================================  ============
-0     hand-off captured in the intake                                 spine, west
-1     scoreboard checked, bank chosen, address captured by the macro  spine
-2     read word in the read-data register, matrix beside it           spine centre
-3     operands in the tile input registers                            tile
-4-5   three FP32 products                                             tile
-4-6   error products ``B_j``; ``M`` at edge 6                         tile
-6-7   ``s1`` and ``s2``; ``T1`` and the first error sums              tile
-8-9   ``r``; error partial sum ``P``                                  tile
-10-11 ``E`` from ``P`` and ``|r|``; tile output register              tile
-12    tile results in the merge register                              spine, east
-13    output register drives ``bt_valid``                             spine, east
-====  ==============================================================  ============
+=====  ==============================================================  ============
+edge   stage                                                           place
+=====  ==============================================================  ============
+0      hand-off captured in the intake                                 spine, west
+1      scoreboard checked, bank chosen, address captured by the macro  spine
+2      read word in the operand register, matrix beside it             spine centre
+3      operands in the tile input registers                            tile
+4-5    three FP32 products                                             tile
+4-6    error products ``B_j``; ``M`` at edge 6                         tile
+6-7    ``s1`` and ``s2``; ``T1`` and the first error sums              tile
+8-9    ``r``; error partial sum ``P``                                  tile
+10-11  ``E`` from ``P`` and ``|r|``; tile output register              tile
+12     tile results in the merge register                              spine, east
+13     output register drives ``bt_valid``                             spine, east
+=====  ==============================================================  ============
 
 The earliest output transfer is at edge 14, so the latency without contention is 14
 cycles, four fewer than the specification's limit of 18.
@@ -78,6 +78,10 @@ the six jobs round-robin: job ``c`` of transform ``n`` goes to tile ``(6n + c) m
 Each tile is busy three cycles in four. The slot, the level and the first tile of the
 transform (``6n mod 8``) travel beside the tiles in a delay line in the spine, and the
 merge uses that index to rotate the eight tile results into coordinate order.
+
+The spine's wide registers (intake and skid entries, write buffers, operand register,
+delay line, merge register and output buffer) sit behind clock gates too, each enabled
+by the valid bit or write of its entry.
 
 Every tile input is registered at its port and every tile output leaves from a
 register. The tile's reset is registered too, so a tile takes its first job one edge
@@ -97,24 +101,35 @@ Flow control
 
 Back-pressure comes from one global advance signal. Every stage after the bank read,
 in the spine and in the tiles, moves when the advance is high and holds when it is low.
+The merge register at the east end moves on it too.
 
-The advance is computed at the east end of the spine from the free space in the
-output buffer, not from ``bt_ready``. The output buffer holds the output register and
-enough entries for every result that can still arrive after the advance falls. The
-advance is registered once at the east end (A1) and once more at each consumer: the
-tiles' port registers and a second spine register both make A2, so every stage acts on
-the same A2 in the same cycle.
+The advance is computed at the east end of the spine (A1) from the free space in the
+output stage, never from ``bt_ready``. The output stage is the output register, which
+drives ``bt_`` straight from its flops, and a three-entry buffer behind it, so it holds
+four results. A1 is registered once more at each consumer: the tiles' port registers
+and a second register in the merge both make A2, and every stage acts on the same A2 in
+the same cycle.
 
-A result therefore always reaches the output buffer and ``bt_valid`` rises without
+A1 decided at one edge lets the stages move at the second edge after it, so the
+results that can still reach the output stage are those of the moves already decided
+by A2 and A1, plus one move for the new A1. Each move pushes the merge register's
+result into the output stage and shifts the next result up. A1 rises for the next
+cycle only if the results now in the output stage, plus the valid results among the
+first ``1 + A2 + A1`` of the merge register, the tiles' output registers and the stage
+before them, are at most four. No transfer on ``bt_`` is counted on.
+
+A result therefore always reaches the output stage, and ``bt_valid`` rises without
 waiting for ``bt_ready``, which a receiver may hold low until it sees ``bt_valid``.
-With ``bt_ready`` high, the buffer drains one result per cycle and the advance never
-falls. ``bt_ready`` acts combinationally only on the output register's load enable and
-the buffer's read side.
+With ``bt_ready`` high the output register empties at every edge and the buffer stays
+empty, so at most one result sits in the output stage and three are in flight, and
+the advance never falls. ``bt_ready`` acts combinationally only on the output
+register's load, the buffer's read pointer and its count.
 
 A bank read is issued only while A1 is high, because A1 in one cycle is A2 in the
-next. Its word is always captured in the read-data register after the bank
-multiplexer in the cycle it appears, and the operand stage takes its data from that
-register. A read is issued only when that register will be free.
+next. The macro shows the word for one cycle only, so the operand register, behind the
+bank multiplexer, takes it at the next edge together with the matrix, which is still in
+the hand-off's intake entry. A2 is high at that edge, so the operand register's
+previous job moves into the tiles at the same time and the register is always free.
 
 Slot ordering
 -------------
@@ -123,23 +138,45 @@ Requests to one slot take effect in the order in which they were accepted at the
 ports. In one cycle, a hand-off counts before a dispatch, so it reads the old ray.
 Hand-offs are transformed and leave in the order of acceptance.
 
-The intake holds hand-offs in order. An intake entry and a dispatch skid entry note,
-when accepted, which entries of the other kind for the same slot are already waiting.
-A scoreboard bit per slot is set from the moment a write is committed (a dispatch
-leaving its skid, or the issue of a transform with nonzero level) until the word is in
-the macro. A hand-off waits at the head of the intake while its slot's bit is set or an
-older dispatch to its slot is waiting. A dispatch leaves its skid only while its slot's
-bit is clear and no older hand-off to its slot is waiting. A slot therefore never has
-two pending writes, and a read never needs data from a write buffer.
+Hand-offs wait in a two-entry intake and dispatches in a two-entry skid, and each
+leaves in order from its head. An entry notes, when it is accepted, which entries of the
+other kind for its slot are already waiting. A dispatch accepted in the same cycle as a
+hand-off to its slot notes that hand-off, and the hand-off does not note the dispatch.
+
+A slot is busy from the edge at which a write to it is committed until the edge after
+the macro takes that write. A write is committed when a dispatch leaves its skid or a
+hand-off with nonzero level issues its read. The scoreboard keeps a bit per slot, set
+at the edge after the commit and cleared at the edge after the write, and the heads
+compare their slot with the commits of the last edge to cover the edge in between.
+
+A hand-off issues only while its slot is not busy and no older dispatch to its slot is
+in the skid. A dispatch leaves its skid only while its slot is not busy, no older
+hand-off to its slot is in the intake, and its bank's write buffer has room. A slot
+therefore never has two pending writes, and a read never needs data from a write
+buffer.
+
+A hand-off that waits for a write to its slot issues its read at the second edge after
+the macro takes the write. For example, a hand-off accepted one cycle after a nested
+hand-off to its slot issues 15 cycles after it and has a latency of 28 cycles, and one
+accepted one cycle after a dispatch to its slot has a latency of 16 cycles.
 
 Banks and write buffers
 -----------------------
 
-Each bank takes one access per cycle. Reads have priority, and writes wait in a
-two-entry write buffer for a cycle without a read. A write takes the bank ahead of a
-read when its buffer is full, or when its oldest entry has waited four cycles. The age
-rule bounds the wait of a dispatch or hand-off behind a buffered write even when
-another slot of the same bank is read in every cycle.
+Each bank takes one access per cycle, and the read of the intake's head has priority.
+Writes wait in a two-entry buffer per bank and are written in a cycle in which the head
+does not read that bank. A write takes the bank ahead of the read when its buffer is
+full, or when its oldest entry has waited four cycles: an entry that arrived at edge
+``e`` and lost the bank at edges ``e + 1`` to ``e + 4`` is written at edge ``e + 5``.
+The read then waits one cycle, and the age rule bounds the wait of a write even when
+another slot of its bank is read in every cycle. Both conditions are taken from the
+buffer's state after the previous edge.
+
+A nested result enters its bank's buffer at the edge where it leaves the merge
+register. A full buffer always writes, so a write-back always finds room. A dispatch
+enters only if the buffer is empty, or holds one entry and no write-back arrives for the
+bank in the same cycle. When both arrive together, the write-back takes the first free
+position. A dispatch writes its ray with four zero error terms.
 
 Clocks and resets
 -----------------
