@@ -1,0 +1,14 @@
+# Tool invocations, included by flow/flow.mk
+
+SYNTH_THREADS ?= 8
+PNR_THREADS ?= 8
+
+# Synthesis reads SYNTH_TOP, SYNTH_OUT, SYNTH_FILES, SYNTH_SDC, SYNTH_BLACKBOX and
+# SYNTH_MACRO_LIBS from the environment.
+SYNTH_RUN = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
+
+# Place and route: one stage script, which reads LEVEL, STAGE_IN and STAGE_OUT.
+PNR_RUN = FLOW_THREADS=$(PNR_THREADS) laypnr -exit
+
+# Pictures and DEF checks run in OpenROAD itself.
+VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
