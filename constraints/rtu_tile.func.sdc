@@ -1,0 +1,43 @@
+# rtu_tile functional mode, ps and fF
+
+# Core clock
+create_clock -name clk -period 909 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test controls
+# Functional mode holds scan enable and test mode low, so only capture paths are timed here.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Port electrical environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set spine [at_mean_arrival clk]
+
+# Operand bundle from the operand register at the spine centre
+set operands [get_ports {op_valid op_coord[*] op_matrix[*] op_ray[*] op_err[*]}]
+set_input_delay {*}$spine -max 650 $operands
+set_input_delay {*}$spine -min 0 $operands
+
+# Advance and reset, fanned out from the spine's east end
+set_input_delay {*}$spine -max 650 [get_ports {advance rst_n}]
+set_input_delay {*}$spine -min 0 [get_ports {advance rst_n}]
+
+# Results to the merge register at the spine's east end
+set_output_delay {*}$spine -max 650 [get_ports {res_valid res_value[*] res_error[*]}]
+set_output_delay {*}$spine -min 0 [get_ports {res_valid res_value[*] res_error[*]}]
+
+# Scan chain ports, idle in this mode
+set_input_delay {*}$spine -max 650 [get_ports {scan_in[*]}]
+set_input_delay {*}$spine -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$spine -max 650 [get_ports {scan_out[*]}]
+set_output_delay {*}$spine -min 0 [get_ports {scan_out[*]}]

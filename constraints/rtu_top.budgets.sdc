@@ -1,0 +1,6 @@
+# Tile port budgets, held on the top's implementation only
+
+# The tiles' timing views carry each tile's real setup time at its pins, far below the
+# tile's share of the period, so repair on the top would spend that share. These bounds
+# keep the spine to its 650 ps into a tile, as the tile's own constraints assume.
+set_max_delay 650 -to [get_pins {u_tile_*/op_* u_tile_*/advance u_tile_*/rst_n}]

@@ -1,0 +1,265 @@
+Floorplan and power grid
+========================
+
+The unit is laid out in two levels. The tile is hardened once and placed eight times;
+the top holds the spine logic, the four ray-state banks and the tiles. Both levels are
+built by the scripts in ``flow/`` (``make flow-tile``, ``make flow-top``), whose
+settings are kept by stage in ``flow/rtu_tile.cfg.tcl`` and ``flow/rtu_top.cfg.tcl``.
+The sizes below are derived from the netlists and the placed databases, and the runs
+that fixed them are recorded in ``runs/``.
+
+.. image:: images/rtu_top_placed.png
+   :width: 60%
+
+Tile
+----
+
+Size
+~~~~
+
+The floorplan script sizes the tile afresh from its netlist at every run, so a change
+of the RTL resizes the tile. The core is square and the cell area is grown by the scan
+flops that replace the plain ones and by the buffers still to come.
+
+==========================================  ==================
+quantity                                    value
+==========================================  ==================
+cells and flip-flops after synthesis        15,767 and 2,173
+cell area after synthesis                   2,196.9 um2
+scan flops in place of plain ones           +158.4 um2
+growth to the end of the flow               x 1.08
+grown cell area                             2,543.7 um2
+utilization after growth                    58%
+core                                        66.42 um square
+die (core margin 1.08 um, 2.16 um north)    68.58 x 69.66 um
+cell area placed, taps and repair included  2,422 um2 (55%)
+==========================================  ==================
+
+The growth factor is 1.03 measured from the scan netlist to the repaired placement,
+times about 1.05 that we expect for the clock tree and the hold buffers. The plan's
+estimate of 26,000 cells was not reached: the tile has 16,281 placed cells, so it is
+smaller than the planned 87 um and the top shrinks with it.
+
+Pins
+~~~~
+
+All 706 ports lie on the north edge, which faces the spine. In the south row that edge
+is north; the north row is mirrored, so it faces south there. Pins alternate between M3
+and M5 in x, are 0.4 um long, and run west to east in the order of this table, with
+the clock in the middle of the inputs and the outputs at the east end.
+
+===========================================================  =====  =========
+ports                                                        count  direction
+===========================================================  =====  =========
+``op_matrix``, ``op_ray``, ``op_err``                        640    in
+``op_coord``, ``op_valid``, ``advance``, ``rst_n``           6      in
+``scan_en``, ``test_mode``, ``scan_in``                      6      in
+``clk``                                                      1      in
+``res_valid``, ``res_value``, ``res_error``, ``scan_out``    53     out
+===========================================================  =====  =========
+
+The M5 straps of the grid run north to south and would block an M5 pin above them, so
+the pin placement skips the columns of the strap pairs and moves the next pin to the
+nearest free track east of its neighbour. The core stands 2.16 um back from the north
+edge, where the straps stop, so the pin band holds pins and routes only.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every tile input is registered at the port and every output leaves from a register,
+so the tile needs little of the period at its ports and the spine gets most of it. We
+derive the spine's side from the top floorplan below. A repeated M4/M6 wire at the
+slow corner costs about 0.7 ps/um with ``BUFx4_ASAP7_75t_L`` every 100 um (49 to 58 ps
+per buffer from the kit's tables, 11 ps of wire by the kit's RC). The clock-to-output of
+a scan flop is 84 ps, a fan-out tree to eight tiles adds two buffers (90 ps), and we
+allow 40 ps of skew between the top's clock tree and the tile's.
+
+==============================  ======================  ==========  ===========  =======
+ports                           farthest path           spine need  spine share  tile
+==============================  ======================  ==========  ===========  =======
+``op_*`` in                     operand register at     383 ps      650 ps       232 ps
+                                the spine centre to
+                                ``u_tile_0``, 218 um
+``advance``, ``rst_n`` in       A1 at the east end to   491 ps      650 ps       232 ps
+                                ``u_tile_4``, 365 um
+``res_*`` out                   ``u_tile_0`` to the     357 ps      650 ps       232 ps
+                                merge register, 293 um
+``scan_*`` (functional mode)    static                  none        650 ps       232 ps
+every port (scan shift)         tester                  none        4 ns         6 ns
+==============================  ======================  ==========  ===========  =======
+
+The spine need is the sum of clock-to-output, wire, fan-out or merge selection (70 ps)
+and skew, with the 5% late derate. The tile's share is 909 ps less the spine's share
+and the 27 ps setup uncertainty; the tile itself needs 50 to 80 ps of it (an input
+buffer, under 10 um of wire and the setup time, or clock-to-output and an output
+buffer). The budgets stand in the tile's SDC (``constraints/rtu_tile.func.sdc``) and in
+its sign-off configuration.
+
+The tile's timing views carry its real setup times (44 ps), far below its 232 ps
+share, so the top could spend the tile's share without failing a check. The top's
+layout therefore also reads ``constraints/rtu_top.budgets.sdc``, which bounds every
+path into a tile at 650 ps; sign-off does not read it. On the placed top the operands
+now reach the tiles 394 to 507 ps after the clock, the advance 230 to 445 ps, and the
+results reach the merge register 181 to 531 ps after the tile's clock
+(``runs/06-top-budgets.rst``).
+
+Power grid
+~~~~~~~~~~
+
+==========  ========================================  =============  ==================
+layer       shapes                                    pitch per net  metal share
+==========  ========================================  =============  ==================
+M1, M2      rails on the rows, 0.018 um               0.54 um        rails
+M5          VDD/VSS pairs, 0.216 um, 0.072 um apart   2.7 um         16%
+M6          0.576 um alternating straps               5.4 um         21%
+M7          0.544 um alternating straps, supply pins  2.7 um         40%
+==========  ========================================  =============  ==================
+
+M7 carries no tile signals, so its straps are dense and form the supply pins that the
+top lands on. M6 keeps four fifths of its tracks for the long wires of the multiplier
+arrays. M5 is the tightest layer for the drop (``runs/03-tile-grid.rst``), and its pairs
+sit in columns that the pins leave free. The M6 to M7 vias use a cut pitch of 0.34 by
+0.08 um, because the default array puts its cuts closer than the V6 spacing rule.
+
+Top
+---
+
+Die and macros
+~~~~~~~~~~~~~~
+
+The top is a wide rectangle: two rows of four tiles about a horizontal spine. Its size
+follows from the tile, the channels and the spine's height.
+
+=====================  ======================================  =========
+quantity               derivation                              value
+=====================  ======================================  =========
+die width              2 x 5.4 + 4 x 68.58 + 3 x 10.8          317.52 um
+die height             2 x 2.7 + 2 x 69.66 + 130.41            275.13 um
+channel between tiles  APB, test and clock wires, under 12 um  10.8 um
+spine                  track table below                       130.41 um
+=====================  ======================================  =========
+
+The south tiles ``u_tile_0`` to ``u_tile_3`` stand in R0 and the north tiles
+``u_tile_4`` to ``u_tile_7`` in MX, so that every tile's ports face the spine. The
+banks sit in two pairs either side of the spine centre, 21.6 um apart for the operand
+stage, and halfway up the spine. The memory's pins are all on its west edge in R0, so
+the western bank of each pair stands in MY and the eastern one in R0, and each pair's
+pins face a 10.8 um channel between its two banks. The top's own cells have rows in
+the spine only, 1.08 um clear of the tile edges, which leaves a routing lane along the
+tile pins and keeps every row under the spine's M7 straps.
+
+Track table
+~~~~~~~~~~~
+
+A bank blocks M1 to M4 over 46.8 um of the spine's height, so a cut across the spine
+through a bank has fewer horizontal tracks. The table counts, at each cut, the nets of
+the placed top whose pins lie on both sides, against the M4 tracks left beside the
+banks and the M6 tracks over the whole height. The plan asks for at most 75% of them.
+
+=========  =====  =====  =========  =========  ====
+cut        x um   nets   M4 tracks  M6 tracks  use
+=========  =====  =====  =========  =========  ====
+intake     15     767    2,716      2,037      16%
+channel 0  79     1,873  2,716      2,037      39%
+bank 0     87     1,815  1,741      2,037      48%
+bank 1     131    2,869  1,741      2,037      76%
+centre     159    2,554  2,716      2,037      54%
+bank 2     186    2,529  1,741      2,037      67%
+bank 3     230    1,937  1,741      2,037      51%
+channel 2  238    1,743  2,716      2,037      37%
+merge      302    467    2,716      2,037      10%
+=========  =====  =====  =========  =========  ====
+
+The bank-1 cut sets the height. With the plan's 88 um it would need about 2,850 wires
+from 0.75 x (858 + 1,375) = 1,675 tracks, and the first global route of a 90 um spine
+overflowed by 22,871 tracks (``runs/04-top-spine.rst``). At 130.41 um the cut uses 76%
+of its tracks, one point over the plan's rule, and the global route has no overflow on
+any layer. The count moves by about 100 nets from one placement to the next. The nets
+are more than the plan counted, because the placed design also carries the write
+buffers of the banks and every bus bit split by its repeaters.
+``flow/global_route.tcl`` writes this table for each run.
+
+Pins
+~~~~
+
+=====  =====  ====================================  ==================================
+edge   count  layers                                ports
+=====  =====  ====================================  ==================================
+west   598    M4 353, M6 245, within the spine      ``lh_*``, ``dsp_*``
+east   266    M4 158, M6 108, within the spine      ``bt_*``
+north  159    M5 90, M7 69, at channel mouths       ``apb_*`` (west channel), ``scan_*``,
+                                                    ``test_mode``, resets, ``pclk``
+                                                    (east channel), ``clk`` (centre)
+=====  =====  ====================================  ==================================
+
+The clock enters at the middle of the north edge and comes down the central channel.
+
+Power grid
+~~~~~~~~~~
+
+==========  ==================================================  =====================
+layer       shapes                                              where
+==========  ==================================================  =====================
+M1, M2      rails on the rows                                   spine
+M5          0.312 um VDD/VSS straps every 2.7 um                banks
+M6          0.288 um straps, three a net across each bank       banks
+M7          0.544 um straps every 10.8 um per net               spine only
+M8          1.6 um straps, 1.0 um apart, alternating            whole die
+M9          1.6 um straps, 1.0 um apart, alternating            whole die
+==========  ==================================================  =====================
+
+M8 and M9 carry power only and cover 62% of the die each: 1.6 um straps at the 1.0 um
+spacing that the rules ask of wide metal. M8 lands on each tile's M7 supply pins through
+a grid of its own for the tiles. The spine's M7 straps are cut back from the channels,
+which keeps the channels' M7 free for the north-edge wires.
+
+The banks' supply rails are on M4 and run east to west. Their M5 straps run between the
+M7 straps, never under them: M5 and M7 run the same way, and where they overlap the
+stacked vias run the strap's whole length, so their M6 pads cut every M6 track of the
+spine's buses over the banks (``runs/04-top-spine.rst``). Three M6 straps a net join
+each bank's M5 to the M7 straps, at the cost of 5% of the M6 tracks over a bank.
+
+Bumps
+~~~~~
+
+The package bumps lie on a 50 um grid whose first bump is 25 um in from the lower left
+corner: six columns and six rows on this die, the last row on its north edge. A bump
+is VDD where its column and row indices add up to an even number and VSS where they
+are odd. The pad size is not given, so we take 16 um, and each bump feeds the M9
+straps of its own net under its pad: three feed points a strap, where the pad lies
+over the die. ``flow/ir_top.tcl`` writes these points
+for the IR run and as the ``power.sources`` of the sign-off configuration.
+
+IR budget
+~~~~~~~~~
+
+The specification allows 3% of static drop per rail at 1.25 times the workload's peak
+power. Drop scales with current, so at the workload's own power the budget is 2.4%,
+shared between the levels, whose drops add.
+
+=====  ===============  ==============  ========================
+level  workload power   1.25 x power    fed at
+=====  ===============  ==============  ========================
+tile   0.4% (2.8 mV)    0.5%            its M7 supply pins
+top    2.0% (14 mV)     2.5%            the bumps, to tile pins
+=====  ===============  ==============  ========================
+
+The first runs use a vectorless power estimate, since the workload's activity is not
+available yet: 51.6 mW a tile at the typical corner with the data inputs toggling 0.375
+times a cycle, 5 mW a bank, and the top's cells at the same input activity. These
+figures are estimates, and probably high for the arithmetic.
+
+=============================  ============  ============  ==============
+part                           VDD drop      VSS drop      share
+=============================  ============  ============  ==============
+tile, fed at its pins          0.88%         0.84%         0.4%
+top, at the tiles' pins        1.5 to 3.5%   1.5 to 2.5%   2.0%
+top, at the banks              1.5%          1.7%          2.0%
+top, its own cells (worst)     3.1%          2.8%          2.0%
+=============================  ============  ============  ==============
+
+The worst tile is ``u_tile_3`` in the south-east corner: the bump grid is anchored at
+the lower left, so its last column stands 42 um from the east edge. Both levels are
+over their shares at this power. They must be run again on the workload's activity,
+and the grid or the power budget revisited if they stay over (``runs/03-tile-grid.rst``,
+``runs/05-top-ir.rst``).

@@ -1,0 +1,129 @@
+# Layout flow through placement for the tile and the top
+
+# A stage is redone only when the content of an input changes: it depends on a stamp
+# that holds the hash of its inputs, which make compares by date.
+
+include tools/tools.mk
+
+STAMP = python3 flow/stamp.py
+TILE_DIR = build/rtu_tile
+TOP_DIR = build/rtu_top
+
+# Sources as the design descriptions list them, once they exist
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+ifneq ($(wildcard designs/rtu_tile.json),)
+TILE_RTL = $(call design_files,designs/rtu_tile.json)
+else
+TILE_RTL = rtl/rtu_pkg.sv rtl/rtu_clock_gate.sv $(sort $(wildcard rtl/rtu_fp32_*.sv rtl/rtu_err_*.sv)) rtl/rtu_tile.sv
+endif
+ifneq ($(wildcard designs/rtu_top.json),)
+TOP_RTL = $(call design_files,designs/rtu_top.json)
+else
+TOP_RTL = rtl/rtu_pkg.sv $(sort $(filter-out rtl/rtu_pkg.sv,$(wildcard rtl/*.sv)))
+endif
+
+SIGNOFF_SDC = /opt/signoff/sdc.tcl
+FLOW_COMMON = flow/open.tcl flow/kit.tcl
+
+.PHONY: FORCE flow-tile flow-top tile-views ci-flow flow-check top-picture
+
+# Synthesis: $(call synthesize,LEVEL,TOP,FILES,BLACKBOXES,MACRO_LIBS)
+define synthesize
+build/$(1)/stamps/synth: $(3) $(5) FORCE
+	@$$(STAMP) $$@ $(3) $(5) constraints/$(1).func.sdc tools/synth.tcl flow/kit.tcl $$(SIGNOFF_SDC)
+
+build/$(1)/synth/synth.v: build/$(1)/stamps/synth
+	@mkdir -p build/$(1)
+	SYNTH_TOP=$(2) SYNTH_OUT=build/$(1)/synth SYNTH_SDC=constraints/$(1).func.sdc \
+	SYNTH_FILES="$(3)" SYNTH_BLACKBOX="$(4)" SYNTH_MACRO_LIBS="$(5)" \
+	$$(SYNTH_RUN) > build/$(1)/synth.log 2>&1 || (tail -20 build/$(1)/synth.log; exit 1)
+endef
+
+# Layout stage: $(call stage,LEVEL,STAGE,SCRIPT,INPUT)
+define stage
+build/$(1)/stamps/$(2): $(4) FORCE
+	@$$(STAMP) $$@ $(4) flow/$(3).tcl flow/$(1).cfg.tcl $$(FLOW_COMMON) $$(wildcard constraints/$(1).*.sdc) $$(SIGNOFF_SDC) $$(LAYOUT_VIEWS_$(1))
+
+build/$(1)/$(2).odb: build/$(1)/stamps/$(2)
+	LEVEL=$(1) STAGE_IN=$(4) STAGE_OUT=build/$(1)/$(2) \
+	$$(PNR_RUN) flow/$(3).tcl > build/$(1)/$(2).log 2>&1 || (tail -20 build/$(1)/$(2).log; exit 1)
+endef
+
+# Tile
+$(eval $(call synthesize,rtu_tile,rtu_tile,$(TILE_RTL),,))
+$(eval $(call stage,rtu_tile,1_floorplan,floorplan_tile,$(TILE_DIR)/synth/synth.v))
+$(eval $(call stage,rtu_tile,3_pins,pins_tile,$(TILE_DIR)/1_floorplan.odb))
+$(eval $(call stage,rtu_tile,4_taps,taps,$(TILE_DIR)/3_pins.odb))
+$(eval $(call stage,rtu_tile,5_grid,grid_tile,$(TILE_DIR)/4_taps.odb))
+$(eval $(call stage,rtu_tile,6_scan,scan_swap,$(TILE_DIR)/5_grid.odb))
+$(eval $(call stage,rtu_tile,7_gplace,global_place,$(TILE_DIR)/6_scan.odb))
+$(eval $(call stage,rtu_tile,8_stitch,scan_stitch,$(TILE_DIR)/7_gplace.odb))
+$(eval $(call stage,rtu_tile,9_place,place,$(TILE_DIR)/8_stitch.odb))
+
+flow-tile: $(TILE_DIR)/9_place.odb
+
+# Tile views for the top: abstract LEF and one Liberty view a corner, each corner
+# in a session of its own so that no view takes another corner's delays.
+# The power estimate and the tile's own IR run go with them, for the top's IR run.
+TILE_VIEWS = $(TILE_DIR)/views/rtu_tile.lef $(foreach corner,slow typical fast,$(TILE_DIR)/views/rtu_tile_$(corner).lib) \
+	$(TILE_DIR)/views/rtu_tile_power.txt
+
+$(TILE_DIR)/stamps/views: $(TILE_DIR)/9_place.odb FORCE
+	@$(STAMP) $@ $< flow/views_tile.tcl flow/power_tile.tcl $(FLOW_COMMON) flow/rtu_tile.cfg.tcl constraints/rtu_tile.func.sdc
+
+$(TILE_VIEWS) &: $(TILE_DIR)/stamps/views
+	for corner in slow typical fast; do \
+	  LEVEL=rtu_tile STAGE_IN=$(TILE_DIR)/9_place.odb VIEW_CORNER=$$corner \
+	  $(PNR_RUN) flow/views_tile.tcl > $(TILE_DIR)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	LEVEL=rtu_tile STAGE_IN=$(TILE_DIR)/9_place.odb STAGE_OUT=$(TILE_DIR)/power \
+	$(PNR_RUN) flow/power_tile.tcl > $(TILE_DIR)/power.log 2>&1
+
+tile-views: $(TILE_VIEWS)
+
+# Top: tiles and memories as macros
+LAYOUT_VIEWS_rtu_top = $(TILE_VIEWS)
+TOP_MACRO_LIBS = $(TILE_DIR)/views/rtu_tile_slow.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+
+$(eval $(call synthesize,rtu_top,rtu_top,$(TOP_RTL),rtu_tile,$(TOP_MACRO_LIBS)))
+$(eval $(call stage,rtu_top,1_floorplan,floorplan_top,$(TOP_DIR)/synth/synth.v))
+$(eval $(call stage,rtu_top,2_macros,macros_top,$(TOP_DIR)/1_floorplan.odb))
+$(eval $(call stage,rtu_top,3_pins,pins_top,$(TOP_DIR)/2_macros.odb))
+$(eval $(call stage,rtu_top,4_taps,taps,$(TOP_DIR)/3_pins.odb))
+$(eval $(call stage,rtu_top,5_grid,grid_top,$(TOP_DIR)/4_taps.odb))
+$(eval $(call stage,rtu_top,6_scan,scan_swap,$(TOP_DIR)/5_grid.odb))
+$(eval $(call stage,rtu_top,7_gplace,global_place,$(TOP_DIR)/6_scan.odb))
+$(eval $(call stage,rtu_top,8_stitch,scan_stitch,$(TOP_DIR)/7_gplace.odb))
+$(eval $(call stage,rtu_top,9_place,place,$(TOP_DIR)/8_stitch.odb))
+$(eval $(call stage,rtu_top,ir,ir_top,$(TOP_DIR)/9_place.odb))
+$(eval $(call stage,rtu_top,groute,global_route,$(TOP_DIR)/9_place.odb))
+
+flow-top: $(TOP_DIR)/ir.odb $(TOP_DIR)/groute.odb $(TOP_DIR)/rtu_top_placed.png
+
+top-picture: $(TOP_DIR)/rtu_top_placed.png
+
+$(TOP_DIR)/rtu_top_placed.png: $(TOP_DIR)/9_place.odb flow/picture.tcl
+	DEF=$(TOP_DIR)/9_place.def VIEWS="$(TILE_DIR)/views/rtu_tile.lef" IMAGE=$@ \
+	$(VIEW_RUN) flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1
+
+# Checks of a placed level: its constraints in each mode (no query that matches nothing,
+# no untimed endpoint, legal macros, connected supplies), then its floorplan and scan
+# targets. CI runs the tile through placement and these.
+# $(call check,LEVEL)
+define check
+check-$(1): build/$(1)/9_place.odb
+	for mode in func shift; do \
+	  LEVEL=$(1) STAGE_MODE=$$$$mode STAGE_IN=build/$(1)/9_place.odb STAGE_OUT=build/$(1)/check \
+	  $$(PNR_RUN) flow/check_constraints.tcl > build/$(1)/check_constraints_$$$$mode.log 2>&1 \
+	    || { grep -E "FAIL|Error" build/$(1)/check_constraints_$$$$mode.log; exit 1; }; \
+	done
+	LEVEL=$(1) DEF=build/$(1)/9_place.def $$(VIEW_RUN) flow/check_floorplan.tcl > build/$(1)/check_floorplan.log 2>&1 \
+	  || { grep -E "FAIL|check_floorplan" build/$(1)/check_floorplan.log; exit 1; }
+	@grep -h "pass" build/$(1)/check_constraints_*.log build/$(1)/check_floorplan.log
+endef
+$(eval $(call check,rtu_tile))
+$(eval $(call check,rtu_top))
+
+.PHONY: check-rtu_tile check-rtu_top
+flow-check: check-rtu_tile check-rtu_top
+ci-flow: check-rtu_tile

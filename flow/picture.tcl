@@ -1,0 +1,11 @@
+# Picture of a placed DEF
+
+source flow/kit.tcl
+read_lef $kit_tech_lef
+foreach lef [concat $kit_cell_lefs [list $kit_ram_lef] $::env(VIEWS)] {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+# The supply mesh would hide the cells.
+save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)

@@ -1,0 +1,80 @@
+# rtu_top flow settings by stage
+
+set design rtu_top
+set macro_lefs [list build/rtu_tile/views/rtu_tile.lef $kit_ram_lef]
+set macro_libs [list build/rtu_tile/views/rtu_tile_[expr {[info exists stage_corner] ? $stage_corner : "slow"}].lib $kit_ram_lib]
+set sdc(func) constraints/rtu_top.func.sdc
+set sdc(shift) constraints/rtu_top.shift.sdc
+# The top's layout also holds the tiles' port budgets, which sign-off does not read.
+set sdc_layout_extra constraints/rtu_top.budgets.sdc
+
+# Floorplan: two rows of four tiles about a horizontal spine
+# The spine height comes from the track table at the bank cut (floorplan document).
+set spine_height 130.41
+set spine_row_gap 1.08
+set tile_channel 10.8
+set edge_margin_x 5.4
+set edge_margin_y 2.7
+set bank_channel 10.8
+set operand_gap 21.6
+
+# Pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_west {lh_* dsp_*}
+set pin_east {bt_*}
+set pin_north {apb_* scan_* test_mode rst_n presetn pclk}
+set pin_clock clk
+
+# Macros
+set tile_orient_south R0
+set tile_orient_north MX
+set macro_halo 2.0
+
+# Taps
+# Rows stop short of the banks' pin edges, but run right up to the tiles' spine edge:
+# cut rows there leave short pieces whose rails reach no M7 strap.
+set tap_distance $kit_tap_distance
+set macro_row_halo_x $macro_halo
+set macro_row_halo_y 0
+
+# Power grid
+set rail_width 0.018
+set m7_strap {width 0.544 pitch 10.8 offset 2.7}
+set m8_strap {width 1.6 spacing 1.0 pitch 5.2 offset 0.3}
+set m9_strap {width 1.6 spacing 1.0 pitch 5.2 offset 0.3}
+set ram_m5_strap {width 0.312 pitch 5.4}
+set ram_m6_strap {width 0.288 pitch 15.6 offset 3.9}
+set m8_m9_cut_pitch {0.114 0.114}
+set m6_m7_cut_pitch {0.34 0.08}
+
+# Bumps: 50 um grid from 25 um in, VDD where column plus row is even
+set bump_pitch 50.0
+set bump_offset 25.0
+set bump_pad 16.0
+set bump_points_per_strap 3
+
+# Scan: three clk chains and one pclk chain of the top's own flops; the tiles bring the rest.
+set scan_chains {
+  clk {{scan_in[32] scan_out[32]} {scan_in[33] scan_out[33]} {scan_in[34] scan_out[34]}}
+  pclk {{scan_in[35] scan_out[35]}}
+}
+set scan_keep_plain {*_sync.stage*}
+set scan_row_band 1.08
+
+# Placement
+set place_density 0.45
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Repair after placement
+set slew_margin 10
+set cap_margin 10
+set setup_margin 0
+
+# IR drop at the typical corner: each tile at its own estimate, each memory as the
+# specification takes it, the top's cells vectorless at the tile's input activity
+set supply_volts 0.7
+set tile_power_file build/rtu_tile/views/rtu_tile_power.txt
+set ram_power_w 0.005
+set workload_input_activity 0.375
