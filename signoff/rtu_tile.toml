@@ -1,0 +1,85 @@
+include = "signoff/rtu_tile.limits.toml"
+design = "designs/rtu_tile.json"
+
+[files]
+synth = "build/rtu_tile/synth/synth.v"
+def = "build/rtu_tile/12_route.def"
+gds = "build/rtu_tile/rtu_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rtu_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rtu_tile.shift.sdc"]
+
+# Operand bundle from the operand register at the spine centre
+[[timing.port]]
+name = ["op_*"]
+modes = ["func"]
+input_ns = [0.0, 0.650]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# Advance and reset from the spine's east end
+[[timing.port]]
+name = ["advance", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.650]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# Results to the merge register at the spine's east end
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+output_ns = [0.0, 0.650]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# Scan ports, static in functional mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.650]
+output_ns = [0.0, 0.650]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# Every port in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# Clock and test ports in functional mode
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# The error terms are magnitudes, so their sign bits go unread.
+[[allow]]
+what = "unread_input"
+names = ["op_err[15]", "op_err[31]", "op_err[47]", "op_err[63]"]
+reason = "the error terms are non-negative binary16 magnitudes and the tile reads bits 0 to 14 of each"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile's clock gates take scan_en; test_mode reaches the tile only to keep its test ports like the top's"
+
+# The memory model for the bench, which runs the whole unit around the tile
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after placement"
