@@ -1,0 +1,14 @@
+# Simulator, flat-timing and equivalence commands of the project's own checks,
+# included by checks/checks.mk
+
+CHECK_THREADS ?= 4
+
+# Four-state simulation; netlists run from X on the kit's cell models without their timing
+SIM_RUN = poppy sim --timescale 1ns/1ps --threads $(CHECK_THREADS) --seed 1
+SIM_NETLIST = -nospecify
+
+# Flat timing of the whole hierarchy takes the layout tool a fraction of the timer's time.
+FLAT_RUN = laypnr -exit
+
+# Equivalence of the placed tile with its RTL (tools/equiv_tile.yaml)
+EQUIV_TILE_RUN = bash tools/equiv_tile.sh
