@@ -1,0 +1,142 @@
+# The project's own checks beside sign-off, included by the top Makefile after flow/flow.mk
+
+include tools/checks.mk
+
+CHECKS = build/checks
+KIT_LEFS = $(shell tclsh <<<'source flow/kit.tcl; puts [concat $$kit_cell_lefs [list $$kit_ram_lef]]')
+TILE_LEF = build/rtu_tile/views/rtu_tile.lef
+TILE_POWER = build/rtu_tile/views/rtu_tile_power.txt
+TOP_IR_REPORTS = build/rtu_top/reports
+SUPPLY_VOLTS = 0.7
+
+# The layout of each level is the one its sign-off configuration names.
+signoff_file = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"].get(sys.argv[2], ""))' signoff/$(1).toml $(2))
+TILE_DEF ?= $(call signoff_file,rtu_tile,def)
+TOP_DEF ?= $(call signoff_file,rtu_top,def)
+TILE_SIGNOFF ?= build/signoff/rtu_tile
+TOP_SIGNOFF ?= build/signoff/rtu_top
+
+# A missing input fails the check that needs it with one line, instead of make's message.
+need = @for file in $(2); do test -f $$file || { echo "$(1): FAIL, missing: $$file"; exit 1; }; done
+
+.PHONY: checks check-slvt check-cell-count check-floorplan-targets check-clock-tree check-xcheck \
+	check-scan check-tile-ir check-flat-timing equiv-tile
+
+# With -k every check runs, whatever the others give.
+checks: check-slvt check-cell-count check-floorplan-targets check-clock-tree check-xcheck check-scan \
+	check-tile-ir check-flat-timing equiv-tile
+
+# Netlists of the layouts. No rule here names a file that the flow builds, so a check
+# never starts a layout stage; a netlist is written again when its DEF is newer or
+# the sign-off configuration names another DEF.
+LAYOUT_rtu_tile = $(TILE_DEF)
+LAYOUT_rtu_top = $(TOP_DEF)
+VIEWS_rtu_top = $(TILE_LEF)
+NETLISTS = $(CHECKS)/netlist/rtu_tile.v $(CHECKS)/netlist/rtu_top.v
+
+.PHONY: $(NETLISTS)
+$(NETLISTS): $(CHECKS)/netlist/%.v:
+	$(call need,netlist $*,$(LAYOUT_$*) $(VIEWS_$*))
+	@mkdir -p $(@D)
+	@if [ ! -f $@ ] || [ $(LAYOUT_$*) -nt $@ ] || [ "$$(cat $(@D)/$*.source 2>/dev/null)" != "$(LAYOUT_$*)" ]; then \
+	  DEF=$(LAYOUT_$*) VIEWS="$(VIEWS_$*)" NETLIST=$@ $(VIEW_RUN) checks/write_netlist.tcl > $(@D)/$*.log 2>&1 \
+	    || { rm -f $@; echo "netlist $*: FAIL, see $(@D)/$*.log"; exit 1; }; \
+	  echo "$(LAYOUT_$*)" > $(@D)/$*.source; \
+	fi
+
+$(CHECKS)/cells/asap7_cells.v: checks/cell_models.py
+	@mkdir -p $(@D)
+	@python3 checks/cell_models.py $@
+
+# Vt share and cell count
+check-slvt: $(NETLISTS)
+	@python3 checks/slvt_share.py $(NETLISTS)
+
+check-cell-count: $(NETLISTS)
+	@python3 checks/cell_count.py $(NETLISTS)
+
+# Tile utilization and channel widths
+check-floorplan-targets:
+	$(call need,floorplan,$(TILE_DEF) $(TOP_DEF) $(TILE_LEF))
+	@python3 checks/floorplan_targets.py $(TILE_DEF) $(TOP_DEF) $(KIT_LEFS) $(TILE_LEF)
+
+# Clock tree of each routed level, with the sign-off SPEF where sign-off read the same DEF
+check-clock-tree:
+	@rm -rf $(CHECKS)/clock && mkdir -p $(CHECKS)/clock
+	@status=0; \
+	for level in rtu_tile rtu_top; do \
+	  def=$$( [ $$level = rtu_tile ] && echo $(TILE_DEF) || echo $(TOP_DEF) ); \
+	  signoff=$$( [ $$level = rtu_tile ] && echo $(TILE_SIGNOFF) || echo $(TOP_SIGNOFF) ); \
+	  if [ ! -f "$$def" ]; then echo "clock tree $$level: FAIL, missing: $$def"; status=1; continue; fi; \
+	  spef=$$signoff/parasitics/SS.spef; cmp -s $$signoff/layout/final.def $$def && [ -f $$spef ] || spef=none; \
+	  LEVEL=$$level DEF=$$def SPEF=$$spef VIEWS=$(TILE_LEF) OUT=$(CHECKS)/clock \
+	  CHECK_THREADS=$(CHECK_THREADS) $(VIEW_RUN) checks/clock_tree.tcl > $(CHECKS)/clock/$$level.log 2>&1 || status=1; \
+	  grep -h "^clock tree" $(CHECKS)/clock/$$level.log || { echo "clock tree $$level: FAIL, see $(CHECKS)/clock/$$level.log"; status=1; }; \
+	done; \
+	[ $$status = 0 ] && python3 checks/clock_tree.py $(CHECKS)/clock/rtu_tile.txt $(CHECKS)/clock/rtu_top.txt
+
+# Four-state reset check of the top, on the RTL and on the synthesized netlists
+XCHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	sim/fakeram7_64x256.sv tb/rtu_xcheck_tb.sv
+XCHECK_NETLISTS = build/rtu_top/synth/synth.v build/rtu_tile/synth/synth.v sim/fakeram7_64x256.sv rtl/rtu_pkg.sv \
+	tb/rtu_xcheck_tb.sv
+
+check-xcheck: $(CHECKS)/cells/asap7_cells.v
+	@mkdir -p $(CHECKS)/xcheck
+	@$(SIM_RUN) $(XCHECK_RTL) -v $(CHECKS)/cells/asap7_cells.v --top rtu_xcheck_tb > $(CHECKS)/xcheck/rtl.log 2>&1; \
+	python3 checks/sim_result.py "xcheck rtl" $(CHECKS)/xcheck/rtl.log; status=$$?; \
+	if [ -f build/rtu_top/synth/synth.v ] && [ -f build/rtu_tile/synth/synth.v ]; then \
+	  $(SIM_RUN) $(SIM_NETLIST) $(XCHECK_NETLISTS) -v $(CHECKS)/cells/asap7_cells.v --top rtu_xcheck_tb \
+	    > $(CHECKS)/xcheck/netlist.log 2>&1; \
+	  python3 checks/sim_result.py "xcheck netlist" $(CHECKS)/xcheck/netlist.log || status=1; \
+	else \
+	  echo "xcheck netlist: not run, no synthesized netlist of both levels yet"; \
+	fi; \
+	exit $$status
+
+# Scan shift through every chain of the tile alone and of the top with its tiles
+check-scan: $(NETLISTS) $(CHECKS)/cells/asap7_cells.v
+	@mkdir -p $(CHECKS)/scan
+	@status=0; \
+	for level in rtu_tile rtu_top; do \
+	  rm -f $(CHECKS)/scan/$$level.log; \
+	  netlists=$$( [ $$level = rtu_tile ] && echo $(CHECKS)/netlist/rtu_tile.v || echo "$(NETLISTS) sim/fakeram7_64x256.sv" ); \
+	  tile=$$( [ $$level = rtu_tile ] || echo $(CHECKS)/netlist/rtu_tile.v ); \
+	  if python3 checks/scan_chains.py $(CHECKS)/netlist/$$level.v $$tile $(CHECKS)/scan/$${level}_tb.sv \
+	      > $(CHECKS)/scan/$${level}_chains.txt; then \
+	    $(SIM_RUN) $(SIM_NETLIST) $$netlists $(CHECKS)/scan/$${level}_tb.sv -v $(CHECKS)/cells/asap7_cells.v --top scan_tb \
+	      > $(CHECKS)/scan/$$level.log 2>&1; \
+	    python3 checks/sim_result.py "scan $$level" $(CHECKS)/scan/$$level.log || status=1; \
+	  else \
+	    cat $(CHECKS)/scan/$${level}_chains.txt; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# IR drop of the tile fed where the top's grid meets it, at each of the eight positions
+check-tile-ir:
+	$(call need,tile ir,$(TILE_DEF) $(TOP_DEF) $(TILE_LEF) $(TILE_POWER) $(TOP_IR_REPORTS)/ir_VDD.csv $(TOP_IR_REPORTS)/ir_VSS.csv)
+	@rm -rf $(CHECKS)/ir && mkdir -p $(CHECKS)/ir/feed
+	@python3 checks/tile_feed_points.py $(TOP_DEF) $(TILE_LEF) $(SUPPLY_VOLTS) $(CHECKS)/ir/feed > $(CHECKS)/ir/feed.log \
+	  || { cat $(CHECKS)/ir/feed.log; exit 1; }
+	@DEF=$(TILE_DEF) FEED_DIR=$(CHECKS)/ir/feed OUT=$(CHECKS)/ir CHECK_THREADS=$(CHECK_THREADS) \
+	  $(VIEW_RUN) checks/tile_ir.tcl > $(CHECKS)/ir/run.log 2>&1 || { echo "tile ir: FAIL, see $(CHECKS)/ir/run.log"; exit 1; }
+	@python3 checks/tile_ir.py $(CHECKS)/ir $(TILE_POWER) $(TOP_IR_REPORTS) $(SUPPLY_VOLTS)
+
+# Flat timing of both routed levels with their parasitics
+check-flat-timing:
+	@mkdir -p $(CHECKS)/flat
+	@status=0; \
+	for corner in slow fast; do \
+	  CORNER=$$corner TILE_SIGNOFF=$(TILE_SIGNOFF) TOP_SIGNOFF=$(TOP_SIGNOFF) OUT=$(CHECKS)/flat CHECK_THREADS=$(CHECK_THREADS) \
+	    $(FLAT_RUN) checks/flat_timing.tcl > $(CHECKS)/flat/$$corner.log 2>&1 || status=1; \
+	  grep -h "^flat timing" $(CHECKS)/flat/$$corner.log || { echo "flat timing $$corner: FAIL, see $(CHECKS)/flat/$$corner.log"; status=1; }; \
+	done; \
+	exit $$status
+
+# Equivalence of the tile at the end of the CI flow with its RTL
+equiv-tile: build/rtu_tile/9_place.odb
+	@mkdir -p build/equiv
+	@DEF=build/rtu_tile/9_place.def VIEWS= NETLIST=build/equiv/rtu_tile_placed.v $(VIEW_RUN) checks/write_netlist.tcl \
+	  > build/equiv/netlist.log 2>&1 || { echo "equiv-tile: FAIL, see build/equiv/netlist.log"; exit 1; }
+	@$(EQUIV_TILE_RUN) build/equiv/rtu_tile_placed.v $(TILE_RTL)

@@ -1,0 +1,196 @@
+Verification
+============
+
+Aldeyjarfoss-RTU is verified at two levels. The sign-off command judges the function
+(testbench, gate-level runs, coverage, mutants), equivalence, timing per level, the
+layout and the decks of the tile and of the top. Our own checks in ``checks/`` cover
+what it does not measure: the targets of the specification that no sign-off figure
+holds, scan, the reset behaviour in four states, and timing and IR drop across the two
+levels. Each check prints one result line and fails when an input is missing or cannot
+be read. ``make -k checks`` runs them all and goes on past a failure.
+
+The checks read the layout that each level's sign-off configuration names under
+``[files]``, so they follow the flow from placement to the routed database. Flat timing
+reads the sign-off run's own outputs instead.
+
+===========================  ================================  =================================
+make target                  measures                          limit
+===========================  ================================  =================================
+``check-slvt``               SLVT cells in the final netlists  28% of cells, per level and over
+                                                               all levels
+``check-cell-count``         cells of all levels               reported against the plan
+``check-floorplan-targets``  tile utilization, channels        58% within 4 points, 12 um
+``check-clock-tree``         insertion delay and skew          40 ps between tile and top
+                                                               registers
+``check-xcheck``             control outputs after reset       never unknown
+``check-scan``               shift through every chain         each bit out after the chain's
+                                                               length
+``check-tile-ir``            tile drop at its eight positions  3% per rail with the top's drop,
+                                                               at 1.25 times peak power
+``check-flat-timing``        setup and hold, both levels flat  no negative slack
+``equiv-tile``               placed tile against its RTL       proved equal
+===========================  ================================  =================================
+
+Testbench
+---------
+
+The self-checking testbench ``rtu_tb`` drives the top at its ports and compares every
+output with the reference model. Sign-off runs it on the RTL and on the netlists, with
+the runs below, so the BIST runs are simulated on the final netlist too. Each run ends
+with ``BENCH PASS`` or fails, and a watchdog ends a run that hangs.
+
+========================================  ===================================================
+run                                       what it does
+========================================  ===================================================
+``+test=workload +seed=1``                one hand-off every cycle over all slots, with
+                                          dispatches ahead and nested instances. It measures
+                                          throughput and latency and gives the activity for
+                                          power.
+``+test=backpressure +seed=2``            ``bt_ready`` dropped for single cycles at every
+                                          distance, in bursts, for long holds, and held until
+                                          ``bt_valid`` rises
+``+test=meetings +seed=3``                every row of the slot meeting table, contention for
+                                          one bank and full write buffers
+``+test=special +seed=4``                 signed zeros, infinities, NaNs, subnormals, extreme
+                                          exponents and ties, then the model's vectors
+``+test=reset +seed=5 +pclk_ns=9.973``    each reset alone in traffic and during a BIST run,
+                                          with an access in the first cycle after it
+``+test=bist +seed=6``                    BIST from idle, during traffic and behind a stalled
+                                          output, with its counters
+``+test=bist_fault +seed=7 ...``          a stuck bit in bank 2 fails that bank alone
+``+test=short_reset +seed=8``             core resets shorter than a ``pclk`` cycle just
+                                          after a start
+``+test=short_reset +seed=11 ...``        the same with another ``pclk`` period and phase
+``+test=random +seed=9``, ``seed=10``     mixed traffic over a few slots, with gaps and
+                                          different receivers
+========================================  ===================================================
+
+Equivalence in CI
+-----------------
+
+CI takes the tile through global placement, with the scan flops swapped in and the
+chains stitched, and proves that netlist equal to the tile's RTL
+(``make equiv-tile``). The netlist is written from the placed DEF, and the check runs in
+functional mode: ``scan_en`` is held at 0 and ``scan_out`` is taken off both the RTL
+reference and a copy of the netlist, because the RTL ties it low. The synthesis stages
+guide the proof. Only a proof passes. A difference fails, and so does a run that ends
+without an answer within its budget of 30 minutes.
+
+Vt share
+--------
+
+``check-slvt`` counts the cells of each level's final netlist whose name ends in
+``_SL``. Taps, fill and decap cells are left out of the count, and the macros too. The
+total counts every tile copy. The specification allows 28% SLVT. Synthesis maps to LVT
+and RVT only, so the share is expected to stay at zero.
+
+Cell count
+----------
+
+``check-cell-count`` adds the tile's cells once for each copy in the top to the top's own
+cells, without taps, fill, decaps and macros, and gives the total as a share of the
+planned 222,000 cells (26,000 a tile and 14,000 for the top). The tile came out smaller
+than planned, and the plan was corrected to the measured counts, so the figure is only
+reported. The check fails when a netlist is missing.
+
+Floorplan targets
+-----------------
+
+``check-floorplan-targets`` reads the tile's DEF and the top's DEF. Tile utilization is
+the area of every cell but fill and decap, taps included, over the area of the rows. The
+target is 58% at the end of the flow, and we accept 54 to 62%, since a placed tile
+still waits for its clock tree and hold buffers. The channels are the gaps between
+neighbouring tiles of each row, from the tile placements in the top's DEF and the
+tile's size in its abstract. Each must be at most 12 um.
+
+Clock tree
+----------
+
+``check-clock-tree`` runs ``checks/clock_tree.tcl`` in OpenROAD on each routed level at
+the slow corner, with the SPEF of the sign-off run where that run read the same DEF,
+and else with parasitics extracted on the spot. It records the rising-edge arrival at
+the clock pin of every ``clk`` register: the insertion delay (minimum, mean, maximum)
+and the skew as their spread. At the top it also records the arrival at each tile's
+clock pin.
+
+The port budgets in :doc:`floorplan` (Port budgets) allow 40 ps between the clock at the
+top's registers and at a tile's. A tile's registers see the top's arrival at the tile's
+clock pin plus the tile's mean insertion delay, and this must lie within 40 ps of the
+mean insertion delay of the top's registers, for every tile. The skew inside a level is
+only reported here, because sign-off judges the skew at the port registers. A level
+whose DEF carries no wires on the clock net fails as not routed.
+
+Reset in four states
+--------------------
+
+``check-xcheck`` runs ``tb/rtu_xcheck_tb.sv`` in the simulator, which keeps X and Z.
+Both resets are asserted at time zero with every data input at 0, then released, and
+the clocks run for 2,000 core cycles without traffic. From the second clock edge of each
+reset on, ``lh_ready``, ``dsp_ready`` and ``bt_valid`` are checked on every ``clk`` edge,
+and ``apb_pready`` and ``apb_pslverr`` on every ``pclk`` edge. Any unknown value fails.
+The run is made on the RTL and on the synthesized top netlist with the synthesized tile
+netlist and the kit's cell models, which start every flop at X. The testbench takes
+``+undriven=NAME`` to leave an input unknown. With ``+undriven=presetn`` the netlist run
+failed with 1,994 unknown control outputs.
+
+Scan shift
+----------
+
+``check-scan`` writes a netlist from each level's DEF and traces every chain from
+``scan_in[i]`` to ``scan_out[i]`` through scan flops (``SI`` to ``QN``), buffers,
+inverters and, at the top, a tile's own chain. The ASAP7 scan flop has only ``QN``, so
+each flop inverts, and the trace counts every flop and inverter. It then writes a
+testbench that holds ``scan_en`` and ``test_mode`` at 1, runs both clocks at 10 ns and
+shifts 64 random bits into every chain at once. Each chain's output must still be
+unknown one edge before the chain is full, and each bit must come out exactly the
+chain's length later, inverted when the count of inversions is odd. The tile runs alone
+with its four chains, and the top runs with all eight tile netlists linked, so its 36
+chains include the 32 that pass through the tiles.
+
+IR drop of the tile positions
+-----------------------------
+
+The tile is one abstract at eight places, and its supply pitch does not match the 50 um
+bumps, so ``check-tile-ir`` solves the tile's grid once for each position and rail. The
+sources are the M7-to-M8 vias that the top's DEF places on that tile's M7 supply pins,
+moved into the tile's coordinates (``checks/tile_feed_points.py``). The tiles of one row
+stand at the same height under the M8 straps, so their sources match and each row is
+solved once. The solve takes the
+cell powers of a vectorless estimate at the flow's input activity (0.375), with the
+wires extracted once the tile is routed, and is scaled to the tile's reported power
+(``build/rtu_tile/views/rtu_tile_power.txt``), since static drop is linear in the
+current. The top's drop at each tile is the supply that the tile instance sees in the
+top's own IR run, so that run must be repeated whenever the tile's power changes. An IR
+map of each position and rail is written beside the results
+(``build/checks/ir/u_tile_N_VDD.png``), and a table of every position in
+``summary.txt``.
+
+At the workload's power the drops may add up to 2.4% per rail, which is 3% at 1.25
+times that power. The tile's share is 0.4% and the top's 2.0%. The check fails when the
+sum at any position and rail is over 3% at 1.25 times the power, or when either level
+is over its share.
+
+Flat timing
+-----------
+
+``check-flat-timing`` links the top's final netlist with the tile's final netlist for
+every copy and reads each level's parasitics, the tile's once for each copy at its path.
+It times the functional mode with the top's SDC, propagated clocks and the 5% derate of
+sign-off, once at the slow and once at the fast corner, each in a session of its own.
+Setup and hold must have no negative slack. The inputs are the sign-off runs' own
+``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef``, and until both levels
+have been signed off the check fails with the missing file.
+
+What is not checked
+-------------------
+
+=============================================  ============================================
+not checked                                    why
+=============================================  ============================================
+equivalence of the top in CI                   the top's equivalence is proved at sign-off
+scan capture and ATPG coverage                 only the shift path is simulated
+timing of the scan shift mode across levels    flat timing runs the functional mode only
+IR drop under the workload's own activity      the tile's power is an estimate until the
+                                               workload run gives its figure
+dynamic IR drop and electromigration           no limit asks for them
+=============================================  ============================================
