@@ -3,7 +3,7 @@
 include tools/checks.mk
 
 CHECKS = build/checks
-KIT_LEFS = $(shell tclsh <<<'source flow/kit.tcl; puts [concat $$kit_cell_lefs [list $$kit_ram_lef]]')
+CHECK_KIT_LEFS = $(shell tclsh <<<'source flow/kit.tcl; puts [concat $$kit_cell_lefs [list $$kit_ram_lef]]')
 TILE_LEF = build/rtu_tile/views/rtu_tile.lef
 TILE_POWER = build/rtu_tile/views/rtu_tile_power.txt
 TOP_IR_REPORTS = build/rtu_top/reports
@@ -58,7 +58,7 @@ check-cell-count: $(NETLISTS)
 # Tile utilization and channel widths
 check-floorplan-targets:
 	$(call need,floorplan,$(TILE_DEF) $(TOP_DEF) $(TILE_LEF))
-	@python3 checks/floorplan_targets.py $(TILE_DEF) $(TOP_DEF) $(KIT_LEFS) $(TILE_LEF)
+	@python3 checks/floorplan_targets.py $(TILE_DEF) $(TOP_DEF) $(CHECK_KIT_LEFS) $(TILE_LEF)
 
 # Clock tree of each routed level, with the sign-off SPEF where sign-off read the same DEF
 check-clock-tree:

@@ -1,0 +1,47 @@
+# Aldeyjarfoss-RTU: every result is rebuilt from the committed files.
+# Layout stages are in flow/flow.mk, the project's own checks in checks/checks.mk,
+# and the tool command lines in tools/.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include flow/flow.mk
+include checks/checks.mk
+
+SIGNOFF_JOBS ?= 8
+
+.PHONY: help model-test bench early ci signoff
+
+help:
+	@echo "make ci          the checks of every landing"
+	@echo "make model-test  unit tests of the reference model"
+	@echo "make bench       sign-off's design and bench checks on the RTL"
+	@echo "make flow-tile   the tile through placement; tile-route, tile-final after it"
+	@echo "make flow-top    the top through placement; top-route, top-final after it"
+	@echo "make checks      the project's own checks beside sign-off (make -k)"
+	@echo "make signoff     every level from a clean checkout, sign-off and own checks"
+
+# Reference model
+model-test:
+	python3 -m pytest -q tests
+
+# Function checks on the RTL
+bench:
+	signoff run signoff/rtu_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
+
+# Constraints and taps of each level before routing: the placed tile, the synthesized top
+early: $(TILE_DIR)/9_place.def $(TOP_DIR)/synth/synth.v
+	signoff run signoff/rtu_tile.toml --early $(TILE_DIR)/9_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early_tile
+	signoff run signoff/rtu_top.toml --early $(TOP_DIR)/synth/synth.v -j $(SIGNOFF_JOBS) --out build/signoff/early_top
+
+ci: model-test
+	signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
+	$(MAKE) ci-flow
+	$(MAKE) equiv-tile
+	$(MAKE) early
+
+# Every level to GDS, then sign-off of the tile, then of the top, then the own checks
+signoff: tile-final top-final
+	signoff run signoff/rtu_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/rtu_tile
+	signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/rtu_top
+	$(MAKE) -k checks
