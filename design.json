@@ -78,7 +78,8 @@
  "spec": "doc/spec.rst",
  "model": "model/rtu_model.py",
  "macros": [
-  "fakeram7_64x256"
+  "fakeram7_64x256",
+  "rtu_tile"
  ],
  "platform": "asap7",
  "flow": {
