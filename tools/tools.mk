@@ -12,3 +12,6 @@ PNR_RUN = FLOW_THREADS=$(PNR_THREADS) laypnr -exit
 
 # Pictures and DEF checks run in OpenROAD itself.
 VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
+
+# GDS stream and merge in KLayout, in batch mode
+GDS_RUN = klayout -b -zz -r
