@@ -33,10 +33,14 @@ utilization after growth                    58%
 core                                        66.42 um square
 die (core margin 1.08 um, 2.16 um north)    68.58 x 69.66 um
 cell area placed, taps and repair included  2,422 um2 (55%)
+cell area routed, tree and hold included     2,628 um2 (60%)
 ==========================================  ==================
 
 The growth factor is 1.03 measured from the scan netlist to the repaired placement,
-times about 1.05 that we expect for the clock tree and the hold buffers. The plan's
+times about 1.05 that we expect for the clock tree and the hold buffers. The routed tile
+grew by 1.085 from its placement instead, mostly by the 2,100 hold buffers on the
+operand inputs (see Clock tree below), and stands at 60%. It routed with no violation,
+so the growth factor is kept. The plan's
 estimate of 26,000 cells was not reached: the tile has 16,281 placed cells, so it is
 smaller than the planned 87 um and the top shrinks with it.
 
@@ -102,6 +106,29 @@ path into a tile at 650 ps; sign-off does not read it. On the placed top the ope
 now reach the tiles 394 to 507 ps after the clock, the advance 230 to 445 ps, and the
 results reach the merge register 181 to 531 ps after the tile's clock
 (``runs/06-top-budgets.rst``).
+
+Clock tree
+~~~~~~~~~~
+
+The tile's clock tree has five levels and reaches its 2,173 flops 204 to 211 ps after
+the clock pin at the slow corner, with 6 ps of skew. Its views carry that latency
+(``max_clock_tree_path``), and the top's tree balances against it.
+
+One path needs the tree's help. ``op_valid`` opens the clock gate of the first stage
+straight from the port, and that gate drives the 648 port registers. A gate with so many
+flops behind it stands about 150 ps ahead of them in the tree, and a clock gate's setup
+time (68 ps in RVT) is far above a flop's, so the 232 ps share of the port cannot pay for
+it. Before the tree is built, the flow therefore copies this gate twelve times over a
+grid of 4 by 3 regions, each copy driving the 54 or so port registers of its region,
+and takes the gate and its copies in LVT. Each copy then needs a shallow tree of its
+own and stands later. The path meets the clock by 5 ps at sign-off, and it is the
+tile's worst (``runs/08-tile-clock-tree.rst``).
+
+Every port that meets a logic gate gets a buffer of its own before the tree:
+``op_valid``, ``rst_n``, and the outputs ``res_valid`` and ``scan_out`` whose drivers
+also feed logic. The operand inputs reach their registers through hold buffers, about
+three an input at the fast corner, because their budget allows a minimum delay of 0 at
+the mean clock arrival.
 
 Power grid
 ~~~~~~~~~~
@@ -192,7 +219,32 @@ north  159    M5 90, M7 69, at channel mouths       ``apb_*`` (west channel), ``
                                                     (east channel), ``clk`` (centre)
 =====  =====  ====================================  ==================================
 
-The clock enters at the middle of the north edge and comes down the central channel.
+The clock enters at the middle of the north edge, on the M7 track nearest the middle and
+at the layer's least width of 0.032 um, and comes down the central channel.
+
+Clock tree
+~~~~~~~~~~
+
+The top's tree drives the eight tile clock pins, the top's 6,442 registers and their
+clock gates, and the four memories. Each tile's view gives the latency of its own tree
+(190 to 200 ps at the slow corner), and the tree reaches the tile pins that much earlier
+than the top's registers, so that the registers of both levels see the clock together:
+the tile pins at about 250 ps and the top's registers at 440 to 480 ps at the slow
+corner. The tree builder would put the memories on the tiles' early branch, so their
+clock pins are left off the clock net while the tree is built and are then joined to the
+nearest leaf buffer that drives registers alone.
+
+``bt_ready`` opens the output register's clock gate within its 319 ps share, as
+``op_valid`` does in the tile, so that gate too is copied over a grid of 3 by 2 regions
+and taken in LVT before the tree is built. The long latency costs hold at the ports:
+with 5% derates on a 250 ps clock path at the fast corner and a minimum input delay of 0
+at the mean arrival, each input register needs about 40 ps, and each memory input
+50 ps. Hold repair adds about 10,000 buffers, which take the top's own cell area from
+5,900 to 7,700 um2.
+
+The global route uses 90% of each layer's tracks (the tile uses 75%); at 75% the top's
+buses and hold buffers overflowed by 1,574 tracks over the banks
+(``runs/11-top-route.rst``).
 
 Power grid
 ~~~~~~~~~~
@@ -211,7 +263,9 @@ M9          1.6 um straps, 1.0 um apart, alternating            whole die
 M8 and M9 carry power only and cover 62% of the die each: 1.6 um straps at the 1.0 um
 spacing that the rules ask of wide metal. M8 lands on each tile's M7 supply pins through
 a grid of its own for the tiles. The spine's M7 straps are cut back from the channels,
-which keeps the channels' M7 free for the north-edge wires.
+which keeps the channels' M7 free for the north-edge wires, and they stop 0.1 um short
+of the tiles, whose abstracts block all of M7: a wide M7 strap needs 0.072 um to the
+next shape.
 
 The banks' supply rails are on M4 and run east to west. Their M5 straps run between the
 M7 straps, never under them: M5 and M7 run the same way, and where they overlap the
@@ -258,8 +312,17 @@ top, at the banks              1.5%          1.7%          2.0%
 top, its own cells (worst)     3.1%          2.8%          2.0%
 =============================  ============  ============  ==============
 
-The worst tile is ``u_tile_3`` in the south-east corner: the bump grid is anchored at
-the lower left, so its last column stands 42 um from the east edge. Both levels are
-over their shares at this power. They must be run again on the workload's activity,
-and the grid or the power budget revisited if they stay over (``runs/03-tile-grid.rst``,
-``runs/05-top-ir.rst``).
+At the vectorless estimate the worst tile was ``u_tile_3`` in the south-east corner,
+where the bump grid, anchored at the lower left, leaves its last column 42 um from the
+east edge. Sign-off runs the workload instead, on which a tile draws 8.5 mW:
+
+=====  =============  ===============  ===============  =======
+level  power          VDD drop         VSS drop         share
+=====  =============  ===============  ===============  =======
+tile   8.5 mW         0.15%            0.14%            0.4%
+top    138.8 mW, all  1.79%            1.88%            2.0%
+=====  =============  ===============  ===============  =======
+
+The top's worst drop is now at the memories (10 to 13 mV), fed through the bank grid,
+and the tiles drop 2 to 4 mV. Bumps centred on the die gained nothing, so the die keeps
+its size (``runs/13-ir-workload.rst``).

@@ -25,7 +25,15 @@ endif
 SIGNOFF_SDC = /opt/signoff/sdc.tcl
 FLOW_COMMON = flow/open.tcl flow/kit.tcl
 
-.PHONY: FORCE flow-tile flow-top tile-views ci-flow flow-check top-picture
+.PHONY: FORCE flow-tile flow-top tile-views ci-flow flow-check top-picture \
+	tile-cts tile-groute tile-route tile-gds tile-final top-cts top-groute top-route top-gds top-final
+
+# Kit views for the GDS stream
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+KIT_LYT = $(KIT_DIR)/KLayout/asap7.lyt
+KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+KIT_GDS = $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
 # Synthesis: $(call synthesize,LEVEL,TOP,FILES,BLACKBOXES,MACRO_LIBS)
 define synthesize
@@ -39,14 +47,27 @@ build/$(1)/synth/synth.v: build/$(1)/stamps/synth
 	$$(SYNTH_RUN) > build/$(1)/synth.log 2>&1 || (tail -20 build/$(1)/synth.log; exit 1)
 endef
 
-# Layout stage: $(call stage,LEVEL,STAGE,SCRIPT,INPUT)
+# Layout stage: $(call stage,LEVEL,STAGE,SCRIPT,INPUT[,MORE_SCRIPTS])
 define stage
 build/$(1)/stamps/$(2): $(4) FORCE
-	@$$(STAMP) $$@ $(4) flow/$(3).tcl flow/$(1).cfg.tcl $$(FLOW_COMMON) $$(wildcard constraints/$(1).*.sdc) $$(SIGNOFF_SDC) $$(LAYOUT_VIEWS_$(1))
+	@$$(STAMP) $$@ $(4) flow/$(3).tcl $(5) flow/$(1).cfg.tcl $$(FLOW_COMMON) $$(wildcard constraints/$(1).*.sdc) $$(SIGNOFF_SDC) $$(LAYOUT_VIEWS_$(1))
 
 build/$(1)/$(2).odb: build/$(1)/stamps/$(2)
 	LEVEL=$(1) STAGE_IN=$(4) STAGE_OUT=build/$(1)/$(2) \
 	$$(PNR_RUN) flow/$(3).tcl > build/$(1)/$(2).log 2>&1 || (tail -20 build/$(1)/$(2).log; exit 1)
+endef
+
+# GDS of a routed level, the cells' layouts merged in: $(call gds,LEVEL,STAGE)
+# GDS_MACRO_LEFS_LEVEL, GDS_MACRO_GDS_LEVEL and GDS_ALLOW_EMPTY_LEVEL add the macros.
+# The reader takes relative LEF paths from the DEF's folder, so all paths go absolute.
+define gds
+build/$(1)/stamps/gds: $(2).odb $$(GDS_MACRO_GDS_$(1)) FORCE
+	@$$(STAMP) $$@ $(2).def flow/gds.py $$(KIT_LEFS) $$(KIT_GDS) $$(KIT_LYT) $$(GDS_MACRO_LEFS_$(1)) $$(GDS_MACRO_GDS_$(1))
+
+build/$(1)/$(1).gds: build/$(1)/stamps/gds
+	$$(GDS_RUN) flow/gds.py -rd def_path=$(2).def -rd out=$$@ -rd top=$(1) -rd lyt=$$(KIT_LYT) \
+	  -rd lefs="$$(abspath $$(KIT_LEFS) $$(GDS_MACRO_LEFS_$(1)))" -rd gds="$$(abspath $$(KIT_GDS) $$(GDS_MACRO_GDS_$(1)))" \
+	  -rd allow_empty="$$(GDS_ALLOW_EMPTY_$(1))" > build/$(1)/gds.log 2>&1 || (tail -20 build/$(1)/gds.log; exit 1)
 endef
 
 # Tile
@@ -60,23 +81,33 @@ $(eval $(call stage,rtu_tile,7_gplace,global_place,$(TILE_DIR)/6_scan.odb))
 $(eval $(call stage,rtu_tile,8_stitch,scan_stitch,$(TILE_DIR)/7_gplace.odb))
 $(eval $(call stage,rtu_tile,9_place,place,$(TILE_DIR)/8_stitch.odb))
 
-flow-tile: $(TILE_DIR)/9_place.odb
+$(eval $(call stage,rtu_tile,10_cts,cts,$(TILE_DIR)/9_place.odb,flow/gate_copies.tcl flow/port_buffers.tcl))
+$(eval $(call stage,rtu_tile,11_groute,groute,$(TILE_DIR)/10_cts.odb))
+$(eval $(call stage,rtu_tile,12_route,route,$(TILE_DIR)/11_groute.odb))
+$(eval $(call gds,rtu_tile,$(TILE_DIR)/12_route))
 
-# Tile views for the top: abstract LEF and one Liberty view a corner, each corner
-# in a session of its own so that no view takes another corner's delays.
-# The power estimate and the tile's own IR run go with them, for the top's IR run.
+flow-tile: $(TILE_DIR)/9_place.odb
+tile-cts: $(TILE_DIR)/10_cts.odb
+tile-groute: $(TILE_DIR)/11_groute.odb
+tile-route: $(TILE_DIR)/12_route.odb
+tile-gds: $(TILE_DIR)/rtu_tile.gds
+tile-final: tile-gds tile-views
+
+# Tile views for the top, from the routed tile: abstract LEF and one Liberty view a
+# corner, each corner in a session of its own so that no view takes another corner's
+# delays. The power estimate and the tile's own IR run go with them, for the top's IR run.
 TILE_VIEWS = $(TILE_DIR)/views/rtu_tile.lef $(foreach corner,slow typical fast,$(TILE_DIR)/views/rtu_tile_$(corner).lib) \
 	$(TILE_DIR)/views/rtu_tile_power.txt
 
-$(TILE_DIR)/stamps/views: $(TILE_DIR)/9_place.odb FORCE
-	@$(STAMP) $@ $< flow/views_tile.tcl flow/power_tile.tcl $(FLOW_COMMON) flow/rtu_tile.cfg.tcl constraints/rtu_tile.func.sdc
+$(TILE_DIR)/stamps/views: $(TILE_DIR)/12_route.odb FORCE
+	@$(STAMP) $@ $< flow/views_tile.tcl flow/power_tile.tcl $(FLOW_COMMON) flow/rtu_tile.cfg.tcl constraints/rtu_tile.func.sdc $(SIGNOFF_SDC)
 
 $(TILE_VIEWS) &: $(TILE_DIR)/stamps/views
 	for corner in slow typical fast; do \
-	  LEVEL=rtu_tile STAGE_IN=$(TILE_DIR)/9_place.odb VIEW_CORNER=$$corner \
+	  LEVEL=rtu_tile STAGE_IN=$(TILE_DIR)/12_route.odb VIEW_CORNER=$$corner \
 	  $(PNR_RUN) flow/views_tile.tcl > $(TILE_DIR)/views_$$corner.log 2>&1 || exit 1; \
 	done
-	LEVEL=rtu_tile STAGE_IN=$(TILE_DIR)/9_place.odb STAGE_OUT=$(TILE_DIR)/power \
+	LEVEL=rtu_tile STAGE_IN=$(TILE_DIR)/12_route.odb STAGE_OUT=$(TILE_DIR)/power \
 	$(PNR_RUN) flow/power_tile.tcl > $(TILE_DIR)/power.log 2>&1
 
 tile-views: $(TILE_VIEWS)
@@ -98,7 +129,21 @@ $(eval $(call stage,rtu_top,9_place,place,$(TOP_DIR)/8_stitch.odb))
 $(eval $(call stage,rtu_top,ir,ir_top,$(TOP_DIR)/9_place.odb))
 $(eval $(call stage,rtu_top,groute,global_route,$(TOP_DIR)/9_place.odb))
 
+$(eval $(call stage,rtu_top,10_cts,cts,$(TOP_DIR)/9_place.odb,flow/tree_detach.tcl flow/gate_copies.tcl flow/port_buffers.tcl))
+$(eval $(call stage,rtu_top,11_groute,groute,$(TOP_DIR)/10_cts.odb))
+$(eval $(call stage,rtu_top,12_route,route,$(TOP_DIR)/11_groute.odb))
+GDS_MACRO_LEFS_rtu_top = $(TILE_DIR)/views/rtu_tile.lef $(KIT_DIR)/lef/fakeram7_64x256.lef
+GDS_MACRO_GDS_rtu_top = $(TILE_DIR)/rtu_tile.gds
+# The memory is the kit's and has no layout.
+GDS_ALLOW_EMPTY_rtu_top = fakeram7_64x256
+$(eval $(call gds,rtu_top,$(TOP_DIR)/12_route))
+
 flow-top: $(TOP_DIR)/ir.odb $(TOP_DIR)/groute.odb $(TOP_DIR)/rtu_top_placed.png
+top-cts: $(TOP_DIR)/10_cts.odb
+top-groute: $(TOP_DIR)/11_groute.odb
+top-route: $(TOP_DIR)/12_route.odb
+top-gds: $(TOP_DIR)/rtu_top.gds
+top-final: top-gds
 
 top-picture: $(TOP_DIR)/rtu_top_placed.png
 

@@ -57,8 +57,9 @@ pdngen -dont_add_pins
 
 # The core grid's M7 straps that run down the channels are cut back to the spine, and
 # their vias to M8 outside it go. Vias over the tiles join their supply pins and stay.
-set spine_low [expr {round($spine_bottom * $dbu)}]
-set spine_high [expr {round($spine_top * $dbu)}]
+# The straps stop short of the tiles, whose abstracts block all of M7.
+set spine_low [expr {round(($spine_bottom + $m7_tile_clearance) * $dbu)}]
+set spine_high [expr {round(($spine_top - $m7_tile_clearance) * $dbu)}]
 set m7 [[ord::get_db_tech] findLayer M7]
 set tiles {}
 foreach inst [$block getInsts] {

@@ -7,11 +7,20 @@ set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS)
 if {![info exists stage_corner]} {
   set stage_corner slow
 }
-foreach lib $kit_libs($stage_corner) {
-  read_liberty $lib
+if {![info exists stage_corners]} {
+  set stage_corners [list $stage_corner]
 }
-foreach lib $macro_libs {
-  read_liberty $lib
+if {[llength $stage_corners] > 1} {
+  define_corners {*}$stage_corners
+  foreach corner $stage_corners {
+    foreach lib [concat $kit_libs($corner) [macro_libs $corner]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat $kit_libs($stage_corner) [macro_libs $stage_corner]] {
+    read_liberty $lib
+  }
 }
 
 set stage_in $::env(STAGE_IN)
@@ -30,14 +39,42 @@ set stage_mode [expr {[info exists ::env(STAGE_MODE)] ? $::env(STAGE_MODE) : "fu
 if {[info exists ::env(STAGE_SDC)]} {
   set sdc($stage_mode) $::env(STAGE_SDC)
 }
-read_sdc $sdc($stage_mode)
-if {$stage_mode eq "func" && [info exists sdc_layout_extra]} {
-  read_sdc $sdc_layout_extra
+# Behind the clock tree the port budgets count from the registers' mean clock arrival.
+if {[info exists stage_after_tree] && $stage_after_tree} {
+  set ::clock_tree_built 1
+}
+proc read_constraints {} {
+  if {[info exists ::stage_modes]} {
+    foreach mode $::stage_modes {
+      read_sdc -mode $mode $::sdc($mode)
+      if {$mode eq "func" && [info exists ::sdc_layout_extra]} {
+        read_sdc -mode $mode $::sdc_layout_extra
+      }
+    }
+    set_mode [lindex $::stage_modes 0]
+  } else {
+    read_sdc $::sdc($::stage_mode)
+    if {$::stage_mode eq "func" && [info exists ::sdc_layout_extra]} {
+      read_sdc $::sdc_layout_extra
+    }
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+read_constraints
+# Further modes are timed at the fast corner alone, for hold.
+if {[info exists stage_modes]} {
+  foreach mode [lrange $stage_modes 1 end] {
+    define_scene ${mode}_fast -mode $mode -liberty [concat $kit_libs(fast) [macro_libs fast]]
+  }
+  set_mode [lindex $stage_modes 0]
 }
 source $kit_rc_script
 foreach {layer resistance} $kit_upper_layer_resistance {
   set_layer_rc -layer $layer -resistance $resistance
 }
+set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $kit_dont_use
 
 set block [ord::get_db_block]

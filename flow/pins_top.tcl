@@ -22,8 +22,16 @@ set spine [format "%.3f-%.3f" [expr {$spine_bottom + 2.0}] [expr {$spine_top - 2
 set_io_pin_constraint -pin_names [port_names $pin_west] -region left:$spine
 set_io_pin_constraint -pin_names [port_names $pin_east] -region right:$spine
 
-# The clock enters at the middle of the north edge and comes down the central channel.
-place_pin -pin_name $pin_clock -layer M7 -location [list [expr {$die_width / 2}] [expr {$die_height - 0.3}]] -pin_size {0.064 0.6}
+# The clock enters at the middle of the north edge and comes down the central channel,
+# on the M7 track nearest the middle and at the layer's least width.
+set m7_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M7]]
+set clock_x {}
+foreach x [$m7_tracks getGridX] {
+  if {$clock_x eq "" || abs($x / double($dbu) - $die_width / 2) < abs($clock_x - $die_width / 2)} {
+    set clock_x [expr {$x / double($dbu)}]
+  }
+}
+place_pin -pin_name $pin_clock -layer M7 -location [list $clock_x [expr {$die_height - 0.3}]] -pin_size {0.032 0.6}
 
 set north [port_names $pin_north]
 set apb [lsearch -all -inline $north apb_*]

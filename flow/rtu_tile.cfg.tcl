@@ -2,7 +2,9 @@
 
 set design rtu_tile
 set macro_lefs {}
-set macro_libs {}
+proc macro_libs {corner} {
+  return {}
+}
 set sdc(func) constraints/rtu_tile.func.sdc
 set sdc(shift) constraints/rtu_tile.shift.sdc
 
@@ -50,6 +52,26 @@ set clock_layers M4-M6
 set slew_margin 10
 set cap_margin 10
 set setup_margin 0
+
+# Port buffers ahead of the tree, where a port meets logic
+set port_buffer_cell BUFx4f_ASAP7_75t_L
+set port_buffer_skip {clk scan_en test_mode}
+
+# Clock tree and the repairs behind it
+set tree_options {-max_skew 30}
+# op_valid opens the first stage's clock gate straight from the port. With its 648 flops
+# behind it the gate stands 150 ps ahead of them in the tree, and its setup time (69 ps
+# in RVT) is more than a flop's, which the port's 232 ps share can't pay. Copies of the
+# gate over a grid of 4 by 3 regions, each with a shallower tree, stand later, and LVT
+# gates set up 17 ps sooner.
+set tree_gate_copies {{g_gate[3].u_gate.u_icg} 4 3 ICGx2_ASAP7_75t_L}
+# Hold inside a block reads a few ps worse in the top's flat timing than alone.
+set hold_margin 10
+set tree_setup_margin 5
+
+# Routing
+set route_layer_adjustment 0.25
+set route_setup_margin 5
 
 # Power for IR: random data at one job in four cycles idle toggles each input bit
 # half the time in three cycles of four.

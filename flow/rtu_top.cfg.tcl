@@ -2,7 +2,9 @@
 
 set design rtu_top
 set macro_lefs [list build/rtu_tile/views/rtu_tile.lef $kit_ram_lef]
-set macro_libs [list build/rtu_tile/views/rtu_tile_[expr {[info exists stage_corner] ? $stage_corner : "slow"}].lib $kit_ram_lib]
+proc macro_libs {corner} {
+  list build/rtu_tile/views/rtu_tile_$corner.lib $::kit_ram_lib
+}
 set sdc(func) constraints/rtu_top.func.sdc
 set sdc(shift) constraints/rtu_top.shift.sdc
 # The top's layout also holds the tiles' port budgets, which sign-off does not read.
@@ -41,6 +43,8 @@ set macro_row_halo_y 0
 # Power grid
 set rail_width 0.018
 set m7_strap {width 0.544 pitch 10.8 offset 2.7}
+# Wide M7 wants 0.072 um to the next shape, here the tiles' M7 blockage.
+set m7_tile_clearance 0.1
 set m8_strap {width 1.6 spacing 1.0 pitch 5.2 offset 0.3}
 set m9_strap {width 1.6 spacing 1.0 pitch 5.2 offset 0.3}
 set ram_m5_strap {width 0.312 pitch 5.4}
@@ -71,6 +75,27 @@ set clock_layers M4-M7
 set slew_margin 10
 set cap_margin 10
 set setup_margin 0
+
+# Port buffers ahead of the tree, where a port meets logic
+set port_buffer_cell BUFx4f_ASAP7_75t_L
+set port_buffer_skip {clk pclk scan_en test_mode}
+
+# Clock tree and the repairs behind it
+# The tree reaches the tiles' clock pins early by their own trees, which their views give.
+set tree_options {-max_skew 30}
+set tree_detached_masters {fakeram7_64x256 clk}
+# bt_ready opens the output register's clock gate within its 319 ps share, and with
+# its 265 flops behind it the gate stands 195 ps ahead of them in the tree. Copies over
+# a grid of 3 by 2 regions stand later, and LVT gates set up 17 ps sooner.
+set tree_gate_copies {u_merge.u_output_gate.u_icg 3 2 ICGx2_ASAP7_75t_L}
+set hold_margin 10
+set tree_setup_margin 5
+
+# Routing
+# The top's buses and hold buffers need more of the tracks than the tile: at 0.25 the
+# global route after the tree overflowed by 1,574 tracks, at 0.10 by 24.
+set route_layer_adjustment 0.10
+set route_setup_margin 5
 
 # IR drop at the typical corner: each tile at its own estimate, each memory as the
 # specification takes it, the top's cells vectorless at the tile's input activity

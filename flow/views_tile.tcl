@@ -1,4 +1,4 @@
-# Tile views for the top
+# Tile views for the top, one corner a session
 
 source flow/kit.tcl
 source flow/$::env(LEVEL).cfg.tcl
@@ -10,12 +10,14 @@ foreach lib $kit_libs($corner) {
 read_db $::env(STAGE_IN)
 
 # The views must not carry the port driver, which names a slow-corner cell and
-# would be counted into every arc of the model.
+# would be counted into every arc of the model, so the SDC is read without it.
 rename set_driving_cell set_driving_cell_of_block
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_sdc $sdc(func)
+set_propagated_clock [all_clocks]
 source $kit_rc_script
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $kit_rc_rules -for_timing
 
 set views [file dirname $::env(STAGE_IN)]/views
 file mkdir $views

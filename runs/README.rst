@@ -2,10 +2,12 @@ Runs
 ====
 
 Each run that decided something has a record beside this file. Figures are from the
-layout flow (``make flow-tile``, ``make flow-top``) at the slow corner with ideal
-clocks, before the clock tree, so hold is shown before any hold repair. Overflow is in
-global-route tracks and area is the placed standard-cell area without taps. No run has
-reached detailed routing yet, so no DRC count exists.
+layout flow (``make flow-tile``, ``make flow-top`` and the stages after them) at the slow
+corner for setup and the fast corner for hold. Up to placement the clocks are ideal and
+hold is shown before any hold repair. From the clock tree on the clocks are propagated,
+and the routed rows are timed on extracted wires. Sign-off rows give sign-off's own
+figures. Overflow is in global-route tracks, DRC counts the router's violations, and
+area is the standard-cell area of the level's own cells, taps left out up to run 07.
 
 ====  ===========================  ============  ======  ======  ======  ========  ===  ============
 run   what                         stage         WNS ps  TNS ps  hold    overflow  DRC  area um2
@@ -19,7 +21,23 @@ run   what                         stage         WNS ps  TNS ps  hold    overflo
 05    top IR with bumps            placement     +51.2   0       -4.9    n/a       n/a  5,767
 06    tile budgets on the top      placement     +51.2   0       -4.9    n/a       n/a  5,767
 07    floorplan and SDC checks     checks        n/a     n/a     n/a     n/a       n/a  n/a
+08    tile tree, one gate          clock tree    -28.0   -28.0   +10.2   n/a       n/a  2,644
+08    tile tree, 4 x 3 gate copies clock tree    -8.3    -56.5   +10.0   n/a       n/a  2,628
+09    tile global route            global route  +2.2    0       +7.4    0         n/a  2,649
+09    tile detailed route          route         +5.2    0       +8.8    0         0    2,649
+10    tile sign-off, first         sign-off      +16.3   0       +9.6    n/a       0    2,616
+10    tile sign-off                sign-off      +5.3    0       +8.0    n/a       0    2,628
+11    top tree, first              clock tree    -175.3  -15688  -42.8   n/a       n/a  n/a
+11    top global route at 0.25     global route  -6.3    -21.2   -11.7   1,574     n/a  n/a
+11    top tree, bounds mended      clock tree    -3.4    -7.3    +9.8    n/a       n/a  6,245
+11    top global route at 0.10     global route  -16.7   -30.5   +8.1    24 (free) n/a  7,718
+11    top detailed route           route         +2.1    0       +9.7    0         0    7,718
+12    top sign-off, first          sign-off      n/a     n/a     n/a     n/a       0    n/a
+12    top sign-off                 sign-off      +10.0   0       +8.9    n/a       0    7,618
+13    IR on the workload's power   sign-off      n/a     n/a     n/a     n/a       n/a  n/a
 ====  ===========================  ============  ======  ======  ======  ========  ===  ============
 
 The WNS of run 01 is the synthesis tool's own estimate of the layout. The top's area
-counts the top's own cells only; its tiles and banks are macros.
+counts the top's own cells only; its tiles and banks are macros. Where a row has no
+area, the figure was not taken. The first tile sign-off ran on a layout without the port
+buffers. ``signoff.csv`` holds the figures of the last recorded sign-off run of each level.

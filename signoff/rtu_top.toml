@@ -23,6 +23,52 @@ output_ns = [0.0, 0.300]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
+# Crossings between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.confirm_q", "u_apb_regs.reset_notice_q", "u_apb_regs.snapshot_ack_q", "u_apb_regs.snapshot_request_q", "u_apb_regs.start_ack_q", "u_apb_regs.start_request_q", "u_mbist.done_q", "u_mbist.draining_q", "u_mbist.running_q"]
+reason = "request, acknowledge and BIST status flags, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
+reason = "the core reset is asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1_q", "u_apb_reset_sync.stage2_q"]
+reason = "the APB reset is asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset_sync.stage2_q"]
+reason = "the synchronized APB reset reaches the clk half of the handshakes through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.held_q"]
+to = ["u_apb_regs.snapshot_q"]
+reason = "the held counters stay stable from the snapshot request until its acknowledge is seen in pclk, which loads them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail_q"]
+to = ["u_apb_regs.fail_q"]
+reason = "the fail bits stay stable once the BIST is done, and are copied in pclk only after the synchronized done flag"
+
+# APB bits that the registers ignore
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "byte address bits below the 32-bit word, ignored as the interface document says"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "reserved bits of the control word, the only writable register, ignored on write"
+
 [[macro]]
 name = "rtu_tile"
 lef = "build/rtu_tile/views/rtu_tile.lef"

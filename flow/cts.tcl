@@ -1,0 +1,59 @@
+# Clock tree, then setup and hold repair at the slow and the fast corner
+
+set stage_corners {slow fast}
+set stage_modes {func shift}
+source flow/open.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# Scan enable sits under case analysis in both modes, which repair leaves unbuffered
+# unless asked, and it reaches every flop.
+repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
+source flow/port_buffers.tcl
+if {[info exists tree_gate_copies]} {
+  source flow/gate_copies.tcl
+}
+detailed_placement
+
+if {[info exists tree_detached_masters]} {
+  source flow/tree_detach.tcl
+}
+clock_tree_synthesis {*}$tree_options
+if {[info exists tree_detached_masters]} {
+  tree_attach
+}
+
+# The port budgets follow the tree.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+set reports [file dirname $stage_out]/reports
+file mkdir $reports
+report_clock_skew > $reports/cts_skew_before.rpt
+report_checks -path_delay min -scenes fast -group_path_count 400 -endpoint_path_count 1 -format end > $reports/cts_hold_before.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $tree_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_cts -out_file $reports/cts.rpt
+report_clock_skew > $reports/cts_skew.rpt
+foreach scene [get_scenes] {
+  set name [$scene name]
+  report_checks -path_delay max -scenes $name -group_path_count 5 -format full_clock_expanded > $reports/cts_setup_$name.rpt
+  report_checks -path_delay min -scenes $name -group_path_count 5 -format full_clock_expanded > $reports/cts_hold_$name.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+save_stage
