@@ -264,6 +264,10 @@ module rtu_tb;
       return;
     end
     checked_count++;
+    for (int k = 0; k < 4; k++)
+      if (bt_err[16*k+15] !== 1'b0 || (bt_err[16*k+10 +: 5] === 5'h1f && bt_err[16*k +: 10] !== '0))
+        fail($sformatf("output %0d slot %0d: error term %0d is %h, not a non-negative binary16 value or +Inf",
+                       item.serial, item.slot, k, bt_err[16*k +: 16]));
     if (seen !== item.result) begin
       for (int c = 0; c < 6; c++)
         if (seen[32*c +: 32] !== item.result[32*c +: 32])

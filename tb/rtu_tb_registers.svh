@@ -74,7 +74,7 @@
   endtask
 
   // Counters against the testbench's own counts since the core left reset
-  task automatic check_counters(string what, bit no_stalls = 1'b0);
+  task automatic check_counters(string what, bit no_stalls = 1'b0, int least_stalls = 0);
     logic [31:0] stalls;
     bit error;
     longint bound;
@@ -94,6 +94,8 @@
     else if (longint'(stalls) > bound)
       fail($sformatf("%s: STALLS reads %0d, at most %0d expected (bt_ready low %0d cycles in %0d episodes)",
                      what, stalls, bound, ready_low_cycles, ready_low_episodes));
+    else if (stalls < least_stalls)
+      fail($sformatf("%s: STALLS reads %0d, at least %0d expected", what, stalls, least_stalls));
     $display("%s: counters match, %0d hand-offs, %0d dispatches, %0d outputs, %0d write-backs, %0d stall cycles",
              what, handoff_count, dispatch_count, output_count, writeback_count, stalls);
   endtask

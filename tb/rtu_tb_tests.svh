@@ -189,7 +189,6 @@
     ready_mode = READY_AFTER_VALID;
     wait_cycles(800);
     traffic_stop();
-    ready_mode = READY_AFTER_VALID;
     wait_queues_empty(2000, "receiver waiting for valid");
     begin
       int waited;
@@ -202,6 +201,7 @@
         fail("a receiver that waits for bt_valid did not get every output");
     end
     drain("backpressure");
+    check_counters("after back-pressure", 1'b0, 400);
     $display("backpressure: %0d outputs checked, longest latency %0d", checked_count, longest_latency);
   endtask
 
@@ -285,6 +285,24 @@
                      dispatch_longest_wait, DISPATCH_WAIT_LIMIT));
     wait_queues_empty(1000, "bank contention");
     push_handoff(target, '0, random_matrix(), cycle + 2);
+    drain("dispatches under continuous reads");
+
+    // Two dispatches to one slot and a hand-off to it, inside a stream of reads of its bank
+    base = cycle + 4;
+    for (int k = 0; k < 600; k++) begin
+      int group;
+      group = k / 20;
+      if (k % 20 == 8 + group % 10)
+        push_handoff(4 * (48 + group % 16), '0, random_matrix(), base + k);
+      else begin
+        logic [LEVEL_W-1:0] level;
+        level = random_level(50);
+        push_handoff(4 * (k % 48), level, random_matrix(), base + k);
+      end
+      if (k % 20 == 6 || k % 20 == 7)
+        push_dispatch(4 * (48 + group % 16), random_ray(), base + k);
+    end
+    drain("two dispatches and a hand-off under continuous reads");
 
     // Write buffer full: dispatches to many slots of bank 1 and nested reads of bank 1
     base = cycle + 4;
@@ -498,6 +516,16 @@
                  matrix_from_rows(one, one, one, 0, 0, one, 0, 0, 0, 0, one, 32'hffc00001),
                  LEVEL_W'(1), identity);
 
+    // A difference of two tiny products that flushes to zero
+    special_case(ray_from(32'h32800000, 32'h32800000, one, 32'h32800000, 32'h32800000, one),
+                 matrix_from_rows(32'h0dc00000, 32'h8da00000, 0, 0, 32'h8dc00000, 32'h0da00000, 0, 0,
+                                  32'h0dc00000, 32'h8dc00001, 0, 0), LEVEL_W'(1), identity);
+
+    // Products whose significand rounds up into the next binade
+    special_case(ray_from(32'h3ffff836, 32'h3fffe8a4, 32'hbfffc1bf, 32'h3fffb9f9, 32'h3ffff836, 32'h3fffe8a4),
+                 matrix_from_rows(32'h3f8003e5, 32'h3f800baf, 32'h3f801f28, 0, 32'hbf80230d, 32'h3f8003e5, 32'h3f800baf, 0,
+                                  32'h3f801f28, 32'h3f80230d, 32'h3f8003e5, 0), LEVEL_W'(1), identity);
+
     // Huge and tiny exponents that cancel, and a matrix element that rounds up to 2 in the error lane
     special_case(ray_from(32'h0d800000, 32'h71800000, 32'h3f800000, 32'h0d800000, 32'h71800000, one),
                  matrix_from_rows(32'h71800000, 32'h0d800000, 32'h3fffffff, 0, 32'h7f000000, 0, 0, 0,
@@ -552,9 +580,32 @@
       fail($sformatf("%s holds no vectors", vector_path));
   endtask
 
+  // Error terms near the top of binary16: the first level leaves bounds of 2^14 to 2^17, and the
+  // next one adds them up past 65504
+  task automatic large_error_chains(int count);
+    logic [MATRIX_W-1:0] scale;
+    logic [MATRIX_W-1:0] next;
+    logic [RAY_W-1:0] ray;
+    for (int k = 0; k < count; k++) begin
+      scale = random_matrix();
+      for (int i = 0; i < 3; i++)
+        for (int j = 0; j < 3; j++)
+          scale[32*(4*i+j) +: 32] = (i == j) ? random_single(127, 127) : 32'h0;
+      next = random_matrix();
+      for (int i = 0; i < 3; i++)
+        for (int j = 0; j < 3; j++)
+          next[32*(4*i+j) +: 32] = random_single(126, 127);
+      ray = random_ray();
+      for (int c = 0; c < 3; c++)
+        ray[32*c +: 32] = random_single(161, 165);
+      special_case(ray, scale, LEVEL_W'(1), next);
+    end
+  endtask
+
   task automatic test_special();
     start_up(1'b0);
     directed_special_cases();
+    large_error_chains(80);
     for (int k = 0; k < 500; k++) begin
       logic [RAY_W-1:0] ray;
       logic [MATRIX_W-1:0] matrix;

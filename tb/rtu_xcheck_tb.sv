@@ -122,10 +122,12 @@ module rtu_xcheck_tb;
     repeat (2000) @(posedge clk);
     if (lh_ready !== 1'b1 || dsp_ready !== 1'b1)
       $display("note: lh_ready %b dsp_ready %b after 2000 cycles", lh_ready, dsp_ready);
-    if (errors == 0)
+    if (errors == 0) begin
       $display("BENCH PASS");
-    else
+    end else begin
       $display("BENCH FAIL: %0d unknown control outputs", errors);
+      $error("control outputs unknown after reset");
+    end
     $finish;
   end
 
