@@ -29,6 +29,9 @@ model-test:
 bench:
 	signoff run signoff/rtu_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
+# The DEF is written beside each stage's database
+$(TILE_DIR)/9_place.def: $(TILE_DIR)/9_place.odb
+
 # Constraints and taps of each level before routing: the placed tile, the synthesized top
 early: $(TILE_DIR)/9_place.def $(TOP_DIR)/synth/synth.v
 	signoff run signoff/rtu_tile.toml --early $(TILE_DIR)/9_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early_tile
