@@ -19,7 +19,8 @@ add_pdn_stripe -grid top -layer M8 -width [dict get $m8_strap width] -spacing [d
 add_pdn_stripe -grid top -layer M9 -width [dict get $m9_strap width] -spacing [dict get $m9_strap spacing] \
   -pitch [dict get $m9_strap pitch] -offset [dict get $m9_strap offset] -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The M2 to M7 stacks in the spine take the V6 spacing of the deck, as the tile's do.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid top -layers {M7 M8}
 # Wide M8 and M9 want their cuts further apart than the default array.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
