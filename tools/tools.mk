@@ -8,7 +8,8 @@ PNR_THREADS ?= 8
 SYNTH_RUN = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
 
 # Place and route: one stage script, which reads LEVEL, STAGE_IN and STAGE_OUT.
-PNR_RUN = FLOW_THREADS=$(PNR_THREADS) laypnr -exit
+LAYOUT_OPTIONS = tools/layout_options.tcl
+PNR_RUN = FLOW_THREADS=$(PNR_THREADS) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) laypnr -exit
 
 # Pictures and DEF checks run in OpenROAD itself.
 VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
