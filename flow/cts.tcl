@@ -9,7 +9,7 @@ estimate_parasitics -placement
 
 # Scan enable sits under case analysis in both modes, which repair leaves unbuffered
 # unless asked, and it reaches every flop.
-repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design {*}$layout_case_port_repair -slew_margin $slew_margin -cap_margin $cap_margin
 source flow/port_buffers.tcl
 if {[info exists tree_gate_copies]} {
   source flow/gate_copies.tcl

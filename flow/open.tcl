@@ -2,6 +2,7 @@
 
 source flow/kit.tcl
 source flow/$::env(LEVEL).cfg.tcl
+source flow/options.tcl
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 if {![info exists stage_corner]} {

@@ -4,7 +4,7 @@ set stage_corner typical
 set stage_after_tree 1
 source flow/open.tcl
 
-extract_parasitics -ext_model_file $kit_rc_rules -for_timing
+extract_parasitics -ext_model_file $kit_rc_rules {*}$layout_extract_options
 set_power_activity -input -activity $workload_input_activity
 set_power_activity -input_ports [get_ports clk] -activity 2
 set views [file dirname $stage_out]/views

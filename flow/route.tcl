@@ -21,7 +21,7 @@ check_wiring
 # Sign-off reads the DEF, which must be written before extraction.
 save_stage
 
-extract_parasitics -ext_model_file $kit_rc_rules -for_timing
+extract_parasitics -ext_model_file $kit_rc_rules {*}$layout_extract_options
 report_clock_skew > $reports/route_skew.rpt
 foreach scene [get_scenes] {
   set name [$scene name]

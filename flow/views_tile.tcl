@@ -2,6 +2,7 @@
 
 source flow/kit.tcl
 source flow/$::env(LEVEL).cfg.tcl
+source flow/options.tcl
 set corner $::env(VIEW_CORNER)
 
 foreach lib $kit_libs($corner) {
@@ -17,7 +18,7 @@ set ::clock_tree_built 1
 read_sdc $sdc(func)
 set_propagated_clock [all_clocks]
 source $kit_rc_script
-extract_parasitics -ext_model_file $kit_rc_rules -for_timing
+extract_parasitics -ext_model_file $kit_rc_rules {*}$layout_extract_options
 
 set views [file dirname $::env(STAGE_IN)]/views
 file mkdir $views
