@@ -23,7 +23,7 @@ TOP_RTL = rtl/rtu_pkg.sv $(sort $(filter-out rtl/rtu_pkg.sv,$(wildcard rtl/*.sv)
 endif
 
 SIGNOFF_SDC = /opt/signoff/sdc.tcl
-FLOW_COMMON = flow/open.tcl flow/kit.tcl
+FLOW_COMMON = flow/open.tcl flow/kit.tcl flow/options.tcl $(LAYOUT_OPTIONS)
 
 .PHONY: FORCE flow-tile flow-top tile-views ci-flow flow-check top-picture \
 	tile-cts tile-groute tile-route tile-gds tile-final top-cts top-groute top-route top-gds top-final
@@ -145,7 +145,15 @@ top-route: $(TOP_DIR)/12_route.odb
 top-gds: $(TOP_DIR)/rtu_top.gds
 top-final: top-gds
 
-top-picture: $(TOP_DIR)/rtu_top_placed.png
+top-picture: $(TOP_DIR)/rtu_top_placed.png $(TOP_DIR)/rtu_top_routed.png $(TILE_DIR)/rtu_tile_routed.png
+
+$(TOP_DIR)/rtu_top_routed.png: $(TOP_DIR)/12_route.odb flow/picture.tcl
+	DEF=$(TOP_DIR)/12_route.def VIEWS="$(TILE_DIR)/views/rtu_tile.lef" IMAGE=$@ \
+	$(VIEW_RUN) flow/picture.tcl > $(TOP_DIR)/picture_routed.log 2>&1
+
+$(TILE_DIR)/rtu_tile_routed.png: $(TILE_DIR)/12_route.odb flow/picture.tcl
+	DEF=$(TILE_DIR)/12_route.def VIEWS= RESOLUTION=0.08 IMAGE=$@ \
+	$(VIEW_RUN) flow/picture.tcl > $(TILE_DIR)/picture_routed.log 2>&1
 
 $(TOP_DIR)/rtu_top_placed.png: $(TOP_DIR)/9_place.odb flow/picture.tcl
 	DEF=$(TOP_DIR)/9_place.def VIEWS="$(TILE_DIR)/views/rtu_tile.lef" IMAGE=$@ \
@@ -172,3 +180,45 @@ $(eval $(call check,rtu_top))
 .PHONY: check-rtu_tile check-rtu_top
 flow-check: check-rtu_tile check-rtu_top
 ci-flow: check-rtu_tile
+
+# Views for integration: the routed top with its tiles, Liberty a corner on sign-off's
+# extraction, SDC of each mode, and the tile's own views. Sign-off of the top must have
+# run on the same DEF, since its parasitics are the ones handed over.
+HANDOFF_DIR = build/handoff
+HANDOFF_SIGNOFF = build/signoff/rtu_top
+HANDOFF_SPEF_slow = SS
+HANDOFF_SPEF_typical = TT
+HANDOFF_SPEF_fast = FF
+
+.PHONY: handoff
+handoff: top-final tile-final
+	@cmp -s $(HANDOFF_SIGNOFF)/layout/final.def $(TOP_DIR)/12_route.def \
+	  || { echo "handoff: FAIL, sign-off of the top did not run on $(TOP_DIR)/12_route.def"; exit 1; }
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/rtu_tile
+	for corner in slow typical fast; do \
+	  case $$corner in slow) spef=$(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_SPEF_slow).spef;; \
+	    typical) spef=$(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_SPEF_typical).spef;; \
+	    fast) spef=$(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_SPEF_fast).spef;; esac; \
+	  test -f $$spef || { echo "handoff: FAIL, missing: $$spef"; exit 1; }; \
+	  cp $$spef $(HANDOFF_DIR)/rtu_top_$$corner.spef; \
+	  LEVEL=rtu_top STAGE_IN=$(TOP_DIR)/12_route.odb VIEW_CORNER=$$corner SPEF=$$spef HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
+	    || { echo "handoff: FAIL, see $(HANDOFF_DIR)/views_$$corner.log"; exit 1; }; \
+	done
+	cp $(TOP_DIR)/rtu_top.gds constraints/rtu_top.func.sdc constraints/rtu_top.shift.sdc $(HANDOFF_DIR)/
+	cp $(TILE_DIR)/rtu_tile.gds $(TILE_VIEWS) $(HANDOFF_DIR)/rtu_tile/
+	cd $(HANDOFF_DIR) && find . -type f ! -name '*.log' ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR)"
+
+# Pictures committed with the documents, at a coarser grid and in 32 colours
+.PHONY: doc-images
+doc-images: $(TOP_DIR)/12_route.odb $(TILE_DIR)/12_route.odb $(TOP_DIR)/9_place.odb
+	DEF=$(TOP_DIR)/9_place.def VIEWS="$(TILE_DIR)/views/rtu_tile.lef" RESOLUTION=0.4 IMAGE=$(TOP_DIR)/doc_placed.png \
+	  $(VIEW_RUN) flow/picture.tcl > $(TOP_DIR)/doc_images.log 2>&1
+	DEF=$(TOP_DIR)/12_route.def VIEWS="$(TILE_DIR)/views/rtu_tile.lef" RESOLUTION=0.4 IMAGE=$(TOP_DIR)/doc_routed.png \
+	  $(VIEW_RUN) flow/picture.tcl >> $(TOP_DIR)/doc_images.log 2>&1
+	DEF=$(TILE_DIR)/12_route.def VIEWS= RESOLUTION=0.15 IMAGE=$(TILE_DIR)/doc_routed.png \
+	  $(VIEW_RUN) flow/picture.tcl >> $(TOP_DIR)/doc_images.log 2>&1
+	convert $(TOP_DIR)/doc_placed.png -colors 32 doc/images/rtu_top_placed.png
+	convert $(TOP_DIR)/doc_routed.png -colors 32 doc/images/rtu_top_routed.png
+	convert $(TILE_DIR)/doc_routed.png -colors 32 doc/images/rtu_tile_routed.png

@@ -1,4 +1,4 @@
-# Picture of a placed DEF
+# Picture of a placed or routed DEF
 
 source flow/kit.tcl
 read_lef $kit_tech_lef
@@ -8,4 +8,5 @@ foreach lef [concat $kit_cell_lefs [list $kit_ram_lef] $::env(VIEWS)] {
 read_def $::env(DEF)
 
 # The supply mesh would hide the cells.
-save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.2}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
