@@ -5,8 +5,6 @@ include tools/checks.mk
 CHECKS = build/checks
 CHECK_KIT_LEFS = $(shell tclsh <<<'source flow/kit.tcl; puts [concat $$kit_cell_lefs [list $$kit_ram_lef]]')
 TILE_LEF = build/rtu_tile/views/rtu_tile.lef
-TILE_POWER = build/rtu_tile/views/rtu_tile_power.txt
-TOP_IR_REPORTS = build/rtu_top/reports
 SUPPLY_VOLTS = 0.7
 
 # The layout of each level is the one its sign-off configuration names.
@@ -113,15 +111,22 @@ check-scan: $(NETLISTS) $(CHECKS)/cells/asap7_cells.v
 	done; \
 	exit $$status
 
-# IR drop of the tile fed where the top's grid meets it, at each of the eight positions
+# IR drop of the tile fed where the top's grid meets it, at each of the eight positions,
+# with each cell at its power on the workload and the top's drop from its sign-off run
+TILE_INSTANCE_POWER = $(TILE_SIGNOFF)/power/instances.tsv
+TOP_IR = $(TOP_SIGNOFF)/ir
+
 check-tile-ir:
-	$(call need,tile ir,$(TILE_DEF) $(TOP_DEF) $(TILE_LEF) $(TILE_POWER) $(TOP_IR_REPORTS)/ir_VDD.csv $(TOP_IR_REPORTS)/ir_VSS.csv)
+	$(call need,tile ir,$(TILE_DEF) $(TOP_DEF) $(TILE_LEF) $(TILE_INSTANCE_POWER) $(TOP_IR)/VDD.voltage.csv $(TOP_IR)/VSS.voltage.csv)
+	@cmp -s $(TILE_SIGNOFF)/layout/final.def $(TILE_DEF) || { echo "tile ir: FAIL, sign-off of the tile did not run on $(TILE_DEF)"; exit 1; }
+	@cmp -s $(TOP_SIGNOFF)/layout/final.def $(TOP_DEF) || { echo "tile ir: FAIL, sign-off of the top did not run on $(TOP_DEF)"; exit 1; }
 	@rm -rf $(CHECKS)/ir && mkdir -p $(CHECKS)/ir/feed
 	@python3 checks/tile_feed_points.py $(TOP_DEF) $(TILE_LEF) $(SUPPLY_VOLTS) $(CHECKS)/ir/feed > $(CHECKS)/ir/feed.log \
 	  || { cat $(CHECKS)/ir/feed.log; exit 1; }
-	@DEF=$(TILE_DEF) FEED_DIR=$(CHECKS)/ir/feed OUT=$(CHECKS)/ir CHECK_THREADS=$(CHECK_THREADS) \
-	  $(VIEW_RUN) checks/tile_ir.tcl > $(CHECKS)/ir/run.log 2>&1 || { echo "tile ir: FAIL, see $(CHECKS)/ir/run.log"; exit 1; }
-	@python3 checks/tile_ir.py $(CHECKS)/ir $(TILE_POWER) $(TOP_IR_REPORTS) $(SUPPLY_VOLTS)
+	@DEF=$(TILE_DEF) FEED_DIR=$(CHECKS)/ir/feed OUT=$(CHECKS)/ir INSTANCE_POWER=$(TILE_INSTANCE_POWER) \
+	  CHECK_THREADS=$(CHECK_THREADS) $(VIEW_RUN) checks/tile_ir.tcl > $(CHECKS)/ir/run.log 2>&1 \
+	  || { grep -h "tile ir: FAIL" $(CHECKS)/ir/run.log || echo "tile ir: FAIL, see $(CHECKS)/ir/run.log"; exit 1; }
+	@python3 checks/tile_ir.py $(CHECKS)/ir $(TOP_IR) $(SUPPLY_VOLTS)
 
 # Flat timing of both routed levels with their parasitics
 check-flat-timing:

@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
-"""Tile and top drop at each tile position: tile_ir.py RESULTS TILE_POWER TOP_REPORTS VOLTS"""
+"""Tile and top drop at each tile position: tile_ir.py RESULTS TOP_IR_FOLDER VOLTS"""
 import csv
 import os
-import re
 import sys
 
 NETS = ("VDD", "VSS")
 POSITIONS = [f"u_tile_{index}" for index in range(8)]
-# Shares of the 2.4% allowed at the workload's power, which is 3% at 1.25 times that power
+# Shares of the 2.4% allowed at the peak (the workload's sustained stream), which is 3%
+# at 1.25 times that power
 TILE_SHARE_PCT = 0.4
 TOP_SHARE_PCT = 2.0
 PEAK_FACTOR = 1.25
@@ -30,40 +30,37 @@ def drop(voltage, net, volts):
 
 
 def main():
-    if len(sys.argv) != 5:
-        sys.exit("usage: tile_ir.py RESULTS TILE_POWER TOP_REPORTS VOLTS")
-    results, power_file, top_reports, volts = sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4])
+    if len(sys.argv) != 4:
+        sys.exit("usage: tile_ir.py RESULTS TOP_IR_FOLDER VOLTS")
+    results, top_ir, volts = sys.argv[1], sys.argv[2], float(sys.argv[3])
 
     try:
-        target_power = float(open(need(power_file)).read().split()[0])
-        solved = re.search(r"^Total\s+\S+\s+\S+\s+\S+\s+(\S+)", open(need(os.path.join(results, "power.rpt"))).read(), re.M)
-        solved_power = float(solved.group(1))
-    except (ValueError, IndexError, AttributeError):
-        fail(f"unread power in {power_file} or {results}/power.rpt")
-    # Static drop is linear in the current, so the solve at the analysis's own power is
-    # scaled to the reported figure.
-    scale = target_power / solved_power
+        tile_power = float(open(need(os.path.join(results, "power.txt"))).read().split()[0])
+    except (ValueError, IndexError):
+        fail(f"unread power in {results}/power.txt")
 
     rows = []
     for net in NETS:
         top = {}
-        with open(need(os.path.join(top_reports, f"ir_{net}.csv"))) as file:
+        # The top's drop at a tile is the worst over that tile's supply pins.
+        with open(need(os.path.join(top_ir, f"{net}.voltage.csv"))) as file:
             for row in csv.DictReader(file):
                 if row["Instance"] in POSITIONS:
-                    top[row["Instance"]] = 100 * drop(float(row["Voltage"]), net, volts) / volts
+                    value = 100 * drop(float(row["Voltage"]), net, volts) / volts
+                    top[row["Instance"]] = max(value, top.get(row["Instance"], value))
         for position in POSITIONS:
             if position not in top:
-                fail(f"{top_reports}/ir_{net}.csv has no {position}")
+                fail(f"{top_ir}/{net}.voltage.csv has no {position}")
             with open(need(os.path.join(results, f"{position}_{net}.csv"))) as file:
                 voltages = [float(row["Voltage"]) for row in csv.DictReader(file)]
             if not voltages:
                 fail(f"no nodes in {results}/{position}_{net}.csv")
             worst = max(drop(voltage, net, volts) for voltage in voltages)
-            tile = 100 * worst * scale / volts
+            tile = 100 * worst / volts
             rows.append((position, net, tile, top[position], tile + top[position]))
 
     with open(os.path.join(results, "summary.txt"), "w") as out:
-        out.write(f"tile power {1e3 * target_power:.2f} mW (solved at {1e3 * solved_power:.2f} mW)\n")
+        out.write(f"tile power {1e3 * tile_power:.2f} mW, each instance at its sign-off workload power\n")
         out.write("position  net  tile %  top %  sum %  sum at 1.25 x %\n")
         for position, net, tile, top, total in rows:
             out.write(f"{position:9} {net:4} {tile:6.2f} {top:6.2f} {total:6.2f} {PEAK_FACTOR * total:6.2f}\n")
@@ -80,7 +77,7 @@ def main():
         failures.append("top over its share")
     verdict = f"FAIL ({', '.join(failures)})" if failures else "pass"
     print(f"tile ir: {verdict}, worst {worst[0]} {worst[1]} {worst[2]:.2f}% in the tile + {worst[3]:.2f}% in the top "
-          f"= {worst[4]:.2f}% at {1e3 * target_power:.1f} mW a tile, {PEAK_FACTOR * worst[4]:.2f}% at {PEAK_FACTOR} x "
+          f"= {worst[4]:.2f}% at {1e3 * tile_power:.1f} mW a tile, {PEAK_FACTOR * worst[4]:.2f}% at {PEAK_FACTOR} x "
           f"(limit {LIMIT_PCT}%); worst tile {worst_tile:.2f}% (share {TILE_SHARE_PCT}%), worst top {worst_top:.2f}% "
           f"(share {TOP_SHARE_PCT}%)")
     sys.exit(1 if failures else 0)

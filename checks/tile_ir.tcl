@@ -13,20 +13,38 @@ foreach lib $kit_libs(typical) {
 read_def $::env(DEF)
 read_sdc $sdc(func)
 source $kit_rc_script
-
-# Power at the flow's vectorless activity; the result is scaled to the reported figure later
 set block [ord::get_db_block]
-if {[[[$block findBTerm clk] getNet] getWire] ne "NULL"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-} else {
-  estimate_parasitics -placement
+
+# Each instance draws what sign-off's power check found for it on the workload's
+# sustained stream, so the drop needs no scaling.
+set file [open $::env(INSTANCE_POWER)]
+gets $file header
+set total 0.0
+set count 0
+while {[gets $file line] >= 0} {
+  lassign [split $line "\t"] name cell internal switching leakage power
+  # The layout keeps the DEF's escaped brackets.
+  set name [string map {[ \\[ ] \\]} $name]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    puts "tile ir: FAIL, $name of the power list is not in the layout"
+    exit 1
+  }
+  set_pdnsim_inst_power -inst $name -power $power
+  set total [expr {$total + $power}]
+  incr count
 }
-set_power_activity -input -activity $workload_input_activity
-set_power_activity -input_ports [get_ports clk] -activity 2
+close $file
+set placed [llength [$block getInsts]]
+if {$count != $placed} {
+  puts "tile ir: FAIL, the power list has $count instances and the layout $placed"
+  exit 1
+}
 set out $::env(OUT)
 file mkdir $out
-report_power > $out/power.rpt
+set file [open $out/power.txt w]
+puts $file $total
+close $file
 
 # Tiles of one row see the same vias, so a set of sources is solved once.
 set solved {}
