@@ -83,3 +83,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after placement"
+
+# Peak power is the workload's sustained stream, a hand-off every cycle.
+[power]
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
