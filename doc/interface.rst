@@ -122,7 +122,9 @@ reset alone)            output buffer are dropped, and the scoreboard is cleared
                         and dropped its requests, three to four ``pclk`` cycles after
                         the reset began, so a start that was in flight is never
                         carried out later. While ``presetn`` holds the APB side in
-                        reset, the core does not wait for it.
+                        reset, the core does not wait for it. ``bt_ray`` and
+                        ``bt_err`` read zero from the end of the reset until the
+                        first output.
 ``presetn`` low (APB    Registers return to their defaults and an access in progress
 reset alone)            is dropped. Traffic continues. A BIST that is running goes on
                         to its end, keeping the ports closed until then, but its
@@ -270,8 +272,9 @@ After an accepted start, ``STATUS`` goes through these states:
 
 The core takes the banks only after it has been idle for two cycles in a row, at least
 four cycles after it closed the ports. With no traffic, a run takes 1,288 ``clk`` cycles
-(1.17 us) from the core taking the start to its end, and ``STATUS`` shows the result six
-to seven ``pclk`` cycles later. While ``bt_ready`` stays low the run waits in
+(1.17 us) from the core taking the start to its end. The run ends at the ``clk`` edge
+before ``lh_ready`` rises. ``STATUS`` shows neither ``BIST_RUNNING`` nor ``BIST_DONE`` at
+the sixth ``pclk`` edge after that, and shows ``BIST_DONE`` from the seventh. While ``bt_ready`` stays low the run waits in
 ``BIST_DRAINING``. Bank contents are lost, so every slot must be dispatched again before
 a hand-off reads it.
 
@@ -294,7 +297,9 @@ They wrap at 2^32. The APB side sees them only as a snapshot:
    cycles after the write. The counter registers can now be read in any order.
 
 A snapshot holds every event up to one ``clk`` edge between the write and the rise of
-``SNAPSHOT_VALID``. Each event reaches its counter within three ``clk`` cycles of the
+``SNAPSHOT_VALID``. That edge comes within six ``clk`` cycles of the edge at which the
+write takes effect, because the request reaches ``clk`` within about three, as a start
+does. Each event reaches its counter within three ``clk`` cycles of the
 transfer that it counts, so once the ports have been quiet for 30 ``clk`` cycles a
 snapshot gives the exact counts since the core left reset. An APB reset does not stop
 the counters.

@@ -50,13 +50,16 @@ run                                       what it does
                                           distance, in bursts, for long holds, and held until
                                           ``bt_valid`` rises
 ``+test=meetings +seed=3``                every row of the slot meeting table, contention for
-                                          one bank and full write buffers
+                                          one bank and full write buffers, and two
+                                          dispatches to one slot under level-0 reads
 ``+test=special +seed=4``                 signed zeros, infinities, NaNs, subnormals, extreme
-                                          exponents and ties, then the model's vectors
+                                          exponents and ties, products exactly halfway
+                                          between two values, then the model's vectors
 ``+test=reset +seed=5 +pclk_ns=9.973``    each reset alone in traffic and during a BIST run,
                                           with an access in the first cycle after it
 ``+test=bist +seed=6``                    BIST from idle, during traffic and behind a stalled
-                                          output, with its counters
+                                          output, with its counters, a snapshot in traffic
+                                          and the timing of ``BIST_DONE``
 ``+test=bist_fault +seed=7 ...``          a stuck bit in bank 2 fails that bank alone
 ``+test=short_reset +seed=8``             core resets shorter than a ``pclk`` cycle just
                                           after a start
@@ -64,6 +67,51 @@ run                                       what it does
 ``+test=random +seed=9``, ``seed=10``     mixed traffic over a few slots, with gaps and
                                           different receivers
 ========================================  ===================================================
+
+In every run, a monitor checks that ``bt_ray`` and ``bt_err`` read zero from the end of
+each core reset until the first output.
+
+Mutants
+-------
+
+Sign-off draws mutants separately for the top and for the tile, where only
+``u_tile_0`` is mutated and the testbench drives it through the top. The top's 50 are
+all caught, and 48 of the tile's 50. Every mutant that once survived is listed below,
+with the check that now catches it or the reason that no check can. Each new check was
+seen to fail on a copy of the RTL with its mutant applied by hand.
+
+=======================================  ====================================  ===========================================
+mutant                                   what it changes                       caught by
+=======================================  ====================================  ===========================================
+``rtu_tile.sv:294``, reset value of      a nonzero error term on ``bt_err``    every run: ``bt_ray`` and ``bt_err`` read
+``res_error`` (tiles 3 and 4)            after a core reset                    zero from a core reset to the first output
+``rtu_tile.sv:79``, ``reset_q`` stuck    tile 0 keeps its last result through  the same check, in the ``reset`` and
+at 0                                     a core reset                          ``short_reset`` runs
+``rtu_intake.sv:301``, dispatch          a second dispatch to a slot enters    ``meetings``: two dispatches and a hand-off
+compare stuck at 0                       the write buffer behind the first,    two to eight cycles later, under level-0
+                                         and a hand-off reads the first ray    reads of the bank
+``rtu_apb_regs.sv:211``, snapshot        the held counters follow the live     ``bist``: a snapshot in traffic must count
+capture inverted                         ones, so a snapshot is taken about    the transfers of a ``clk`` edge within
+                                         three ``pclk`` cycles late            three cycles before to six after the write
+``rtu_apb_regs.sv:386``, settle count    ``BIST_DONE`` shows one ``pclk``      ``bist``: a ``STATUS`` read at the sixth
+bit 0 stuck at 1                         edge early                            ``pclk`` edge after a run ends
+``rtu_fp32_mul.sv:142``, carry into      products exactly halfway between two  ``special``: four such products on the z
+zero term 9 lost                         values round up                       column
+``rtu_err_tail.sv:43``, constant 1       nothing                               cannot be caught (see below)
+becomes 17
+``rtu_tile.sv:103``, stage 4 gate        nothing, more clock activity only     cannot be caught (see below)
+opens on every advance
+=======================================  ====================================  ===========================================
+
+The error-tail constant is used only when the sum overflows while P has a zero exponent
+field. P is at least T1 = up16(2^-21 M) and |r| is at most 4M, so R = 2^-24 |r| is at most
+P/2, and the sum of at most 1,023 units and R never reaches 2,048. A formal proof would
+have to carry this bound through the whole datapath.
+
+The stage 4 registers take only functions of the stage 3 registers, which change only
+when a job enters. An extra load therefore writes the same values, or after a reset
+writes data that stage 5 never takes, because stage 5 loads only behind a valid job that
+has just passed stage 4.
 
 Equivalence in CI
 -----------------
@@ -155,18 +203,17 @@ bumps, so ``check-tile-ir`` solves the tile's grid once for each position and ra
 sources are the M7-to-M8 vias that the top's DEF places on that tile's M7 supply pins,
 moved into the tile's coordinates (``checks/tile_feed_points.py``). The tiles of one row
 stand at the same height under the M8 straps, so their sources match and each row is
-solved once. The solve takes the
-cell powers of a vectorless estimate at the flow's input activity (0.375), with the
-wires extracted once the tile is routed, and is scaled to the tile's reported power
-(``build/rtu_tile/views/rtu_tile_power.txt``), since static drop is linear in the
-current. The top's drop at each tile is the supply that the tile instance sees in the
-top's own IR run, so that run must be repeated whenever the tile's power changes. An IR
-map of each position and rail is written beside the results
-(``build/checks/ir/u_tile_N_VDD.png``), and a table of every position in
+solved once. Every cell draws the power that the tile's sign-off run found for it on the
+workload's sustained stream (``power/instances.tsv`` of that run), which is the peak
+power of the specification. The top's drop at each tile is the worst over that tile's
+supply pins in the top's sign-off IR run (``ir/VDD.voltage.csv`` and ``VSS``), which
+counts each tile at the same power. Both sign-off runs must have read the DEFs that the
+check reads, or it fails. An IR map of each position and rail is written beside the
+results (``build/checks/ir/u_tile_N_VDD.png``), and a table of every position in
 ``summary.txt``.
 
-At the workload's power the drops may add up to 2.4% per rail, which is 3% at 1.25
-times that power. The tile's share is 0.4% and the top's 2.0%. The check fails when the
+At peak power the drops may add up to 2.4% per rail, which is 3% at 1.25 times that
+power. The tile's share is 0.4% and the top's 2.0%. The check fails when the
 sum at any position and rail is over 3% at 1.25 times the power, or when either level
 is over its share.
 
@@ -175,7 +222,8 @@ Flat timing
 
 ``check-flat-timing`` links the top's final netlist with the tile's final netlist for
 every copy and reads each level's parasitics, the tile's once for each copy at its path.
-It times the functional mode with the top's SDC, propagated clocks and the 5% derate of
+It times the functional mode with the top's SDC, propagated clocks, the port budgets
+counted from the registers' mean clock arrival as in the layout, and the 5% derate of
 sign-off, once at the slow and once at the fast corner, each in a session of its own.
 Setup and hold must have no negative slack. The inputs are the sign-off runs' own
 ``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef``, and until both levels
@@ -190,7 +238,5 @@ not checked                                    why
 equivalence of the top in CI                   the top's equivalence is proved at sign-off
 scan capture and ATPG coverage                 only the shift path is simulated
 timing of the scan shift mode across levels    flat timing runs the functional mode only
-IR drop under the workload's own activity      the tile's power is an estimate until the
-                                               workload run gives its figure
 dynamic IR drop and electromigration           no limit asks for them
 =============================================  ============================================

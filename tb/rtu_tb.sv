@@ -120,10 +120,20 @@ module rtu_tb;
     end
   end
 
-  // Edge counts
+  // Edge counts and times
   longint cycle = 0;
+  real clk_rise_ns = 0.0;
+  real clk_rise_before_ns = 0.0;
+  real pclk_rise_ns = 0.0;
 
   always @(posedge clk) cycle <= cycle + 1;
+
+  always @(posedge clk) begin
+    clk_rise_before_ns <= clk_rise_ns;
+    clk_rise_ns <= $realtime;
+  end
+
+  always @(posedge pclk) pclk_rise_ns <= $realtime;
 
   // Failures
   int errors = 0;
@@ -384,6 +394,7 @@ module rtu_tb;
   bit reset_previous_edge = 1'b0;
   logic lh_ready_previous = 1'b0;
   longint lh_fall_edge = 0;
+  bit bt_clear_due = 1'b0;
   bit core_reset_acted = 1'b0;
   bit bt_stalled_previous = 1'b0;
   logic [SLOT_W+WORD_W-1:0] bt_payload_previous;
@@ -455,6 +466,18 @@ module rtu_tb;
     end
     reset_previous_edge = in_reset;
     core_reset_acted = core_reset_acted || in_reset;
+
+    // bt_ray and bt_err read zero from a core reset to the first output. They are judged once
+    // the ports open, because the output register clears a few edges into the core reset,
+    // which outlasts a short rst_n pulse.
+    if (in_reset)
+      bt_clear_due = 1'b1;
+    else if (bt_valid === 1'b1)
+      bt_clear_due = 1'b0;
+    else if (bt_clear_due && lh_ready === 1'b1 && {bt_err, bt_ray} !== '0) begin
+      fail($sformatf("bt_err %h bt_ray %h before the first output after a core reset, expected zero", bt_err, bt_ray));
+      bt_clear_due = 1'b0;
+    end
 
     if (lh_ready_previous === 1'b1 && lh_ready === 1'b0)
       lh_fall_edge = now;

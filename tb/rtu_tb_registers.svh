@@ -100,6 +100,70 @@
              what, handoff_count, dispatch_count, output_count, writeback_count, stalls);
   endtask
 
+  // Snapshot in a steady stream of transfers. The request reaches clk within about three
+  // cycles, as a start does, and each event reaches its counter within three more, so the
+  // copy holds every transfer up to three cycles before the write takes effect and none
+  // later than six cycles after it.
+  task automatic snapshot_in_traffic(string what);
+    logic [APB_ADDR_W-1:0] addresses [3] = '{ADDRESS_HANDOFFS, ADDRESS_DISPATCHES, ADDRESS_OUTPUTS};
+    string names [3] = '{"HANDOFFS", "DISPATCHES", "OUTPUTS"};
+    real sample_ns [$];
+    longint samples [3][$];
+    apb_result_t result;
+    logic [31:0] status;
+    logic [31:0] value;
+    bit error;
+    bit sampling;
+
+    sampling = 1'b1;
+    fork
+      while (sampling) begin
+        @(negedge clk);
+        sample_ns.push_back($realtime);
+        samples[0].push_back(handoff_count);
+        samples[1].push_back(dispatch_count);
+        samples[2].push_back(output_count);
+      end
+      begin
+        apb_access(1'b1, ADDRESS_CONTROL, CONTROL_SNAPSHOT, result);
+        if (result.error)
+          fail($sformatf("%s: snapshot request refused", what));
+        wait_status(32'h1 << SNAPSHOT_VALID, (32'h1 << SNAPSHOT_VALID) | (32'h1 << SNAPSHOT_BUSY), 12,
+                    $sformatf("%s: snapshot", what), status);
+        sampling = 1'b0;
+      end
+    join
+
+    for (int c = 0; c < 3; c++) begin
+      longint least;
+      longint most;
+      longint last;
+      least = -1;
+      most = -1;
+      foreach (sample_ns[k]) begin
+        if (sample_ns[k] <= result.effect_ns - 3.0 * core_period_ns)
+          least = samples[c][k];
+        if (sample_ns[k] <= result.effect_ns + 6.0 * core_period_ns)
+          most = samples[c][k];
+      end
+      last = samples[c][$];
+      if (least < 0 || last - most < 4) begin
+        fail($sformatf("%s: %s counted %0d after the write, too few to time the snapshot", what, names[c],
+                       last - most));
+        continue;
+      end
+      apb_read(addresses[c], value, error);
+      if (error)
+        fail($sformatf("%s: %s read answered pslverr after a snapshot", what, names[c]));
+      else if (longint'(value) < least || longint'(value) > most)
+        fail($sformatf("%s: %s reads %0d, the testbench counted %0d to %0d around the write, %0d once the snapshot was valid",
+                       what, names[c], value, least, most, last));
+      else
+        $display("%s: %s reads %0d, counted %0d to %0d around the write and %0d once valid", what, names[c], value,
+                 least, most, last);
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // BIST runs
   // ---------------------------------------------------------------------------
@@ -185,6 +249,73 @@
       return;
     end
     watch_bist(expected_fail, 1'b1, 1'b0, what);
+  endtask
+
+  // STATUS shows BIST_DONE from the seventh pclk edge after the run ends, and not at the
+  // sixth. The run ends at the clk edge before lh_ready rises, and the first pclk edge after
+  // it counts as one. A read is timed to take STATUS at the sixth.
+  task automatic bist_result_delay();
+    string what;
+    bit error;
+    int waited;
+    int edges;
+    real end_ns;
+    real third_ns;
+    apb_result_t result;
+    logic [31:0] status;
+
+    what = "BIST result delay";
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      apb_write(ADDRESS_CONTROL, CONTROL_START, error);
+      if (error) begin
+        fail($sformatf("%s: start refused", what));
+        return;
+      end
+      wait_ports_closed(20, what);
+      waited = 0;
+      while (lh_ready !== 1'b1 && waited < 4000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (lh_ready !== 1'b1) begin
+        fail($sformatf("%s: ports still closed %0d cycles into the run", what, waited));
+        return;
+      end
+      end_ns = clk_rise_before_ns;
+      forget_slots();
+
+      // A pclk edge on the end itself may or may not see it, so such a run is repeated
+      @(negedge pclk);
+      if (pclk_rise_ns > end_ns + 0.001)
+        edges = 1;
+      else if (pclk_rise_ns < end_ns - 0.001)
+        edges = 0;
+      else begin
+        wait_status(32'h1 << BIST_DONE, 32'h1 << BIST_DONE, 8, what, status);
+        continue;
+      end
+      while (edges < 3) begin
+        @(posedge pclk);
+        third_ns = $realtime;
+        edges++;
+      end
+      @(negedge pclk);
+      apb_access(1'b0, ADDRESS_STATUS, '0, result);
+
+      if (int'((result.effect_ns - third_ns) / apb_period_ns) != 3)
+        fail($sformatf("%s: testbench read STATUS %0.3f ns after the third pclk edge, not three cycles", what,
+                       result.effect_ns - third_ns));
+      else if (result.error)
+        fail($sformatf("%s: STATUS read answered pslverr", what));
+      else if (result.data[BIST_RUNNING] || result.data[BIST_DONE])
+        fail($sformatf("%s: STATUS %h at the sixth pclk edge after the run ended, BIST_DONE shows from the seventh",
+                       what, result.data));
+      wait_status(32'h1 << BIST_DONE, 32'h1 << BIST_DONE, 2, what, status);
+      $display("%s: STATUS %h at the sixth pclk edge after the run ended, %h from the seventh on", what,
+               result.data, status);
+      return;
+    end
+    fail($sformatf("%s: every run ended on a pclk edge", what));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -304,9 +435,11 @@
     fill_slots(0, SLOTS, 1);
     traffic_start(WALK_RANDOM, 0, SLOTS, 50, 30, 0);
     wait_cycles(300);
+    snapshot_in_traffic("snapshot in traffic");
     traffic_stop();
     drain("traffic after BIST");
     check_counters("after the BIST runs");
+    bist_result_delay();
   endtask
 
   // ---------------------------------------------------------------------------

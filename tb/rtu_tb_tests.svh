@@ -304,6 +304,20 @@
     end
     drain("two dispatches and a hand-off under continuous reads");
 
+    // The same with level-0 reads alone, so that no write-back holds a buffer entry and both
+    // dispatches reach the write buffer in consecutive cycles. Each case starts from empty
+    // queues and puts the hand-off two to eight cycles after the first dispatch.
+    for (int distance = 2; distance <= 8; distance++) begin
+      int slot;
+      slot = 4 * (48 + distance);
+      base = cycle + 4;
+      for (int k = 0; k < 24; k++)
+        push_handoff((k == 6 + distance) ? slot : 4 * k, '0, random_matrix(), base + k);
+      push_dispatch(slot, random_ray(), base + 6);
+      push_dispatch(slot, random_ray(), base + 7);
+      drain($sformatf("two dispatches and a hand-off %0d cycles later under level-0 reads", distance));
+    end
+
     // Write buffer full: dispatches to many slots of bank 1 and nested reads of bank 1
     base = cycle + 4;
     for (int k = 0; k < 200; k++) begin
@@ -525,6 +539,18 @@
     special_case(ray_from(32'h3ffff836, 32'h3fffe8a4, 32'hbfffc1bf, 32'h3fffb9f9, 32'h3ffff836, 32'h3fffe8a4),
                  matrix_from_rows(32'h3f8003e5, 32'h3f800baf, 32'h3f801f28, 0, 32'hbf80230d, 32'h3f8003e5, 32'h3f800baf, 0,
                                   32'h3f801f28, 32'h3f80230d, 32'h3f8003e5, 0), LEVEL_W'(1), identity);
+
+    // Products exactly halfway between two binary32 values, which round down to the even one.
+    // Their low bits are zero only after carries between the multiplier's carry-save rows.
+    // Only the z column is nonzero, so every coordinate is that product, and each case goes
+    // twice so that it reaches every tile.
+    for (int k = 0; k < 8; k++) begin
+      logic [31:0] factors [4] = '{32'h3f900000, 32'h3fc00000, 32'h3ff80000, 32'h3fe00000};
+      logic [31:0] coordinates [4] = '{32'h3fa36324, 32'h3fd40816, 32'h3ff0aab0, 32'h3f81e3ce};
+      special_case(ray_from(one, one, coordinates[k / 2], one, one, coordinates[k / 2]),
+                   matrix_from_rows(0, 0, factors[k / 2], 0, 0, 0, factors[k / 2], 0, 0, 0, factors[k / 2], 0),
+                   '0, identity);
+    end
 
     // Huge and tiny exponents that cancel, and a matrix element that rounds up to 2 in the error lane
     special_case(ray_from(32'h0d800000, 32'h71800000, 32'h3f800000, 32'h0d800000, 32'h71800000, one),
