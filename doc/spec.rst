@@ -224,3 +224,12 @@ cells than three, so with three already below the estimate of 26,000 cells, two 
 further from it, and the plan keeps three. The two-multiplier variant is therefore not
 built, and ``MULTIPLIERS_PER_TILE`` takes only the value 3. The planned size is
 corrected to the measured counts rather than padded.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e33213e``, the last change to ``rtl/``. The first sign-off
+runs of both levels (runs 10 and 12) called for no RTL change, and the open items of the
+top are in its layout. From here on a change to ``rtl/`` needs a reason from a sign-off
+report, a review finding or a failing test. The reason is written in the commit message
+and in a record under ``runs/``.
