@@ -26,6 +26,8 @@ read_verilog $tile_netlist
 read_verilog $top_netlist
 link_design rtu_top
 
+# Port budgets count from the registers' mean clock arrival once the tree is built.
+set ::clock_tree_built 1
 read_sdc constraints/rtu_top.func.sdc
 set_propagated_clock [all_clocks]
 # The same on-chip variation as sign-off
