@@ -23,6 +23,16 @@ clock_tree_synthesis {*}$tree_options
 if {[info exists tree_detached_masters]} {
   tree_attach
 }
+if {[info exists tree_buffer_upsize]} {
+  foreach {weak strong} $tree_buffer_upsize {
+    foreach inst [$block getInsts] {
+      if {[string match clkbuf_* [$inst getName]] && [[$inst getMaster] getName] eq $weak} {
+        replace_cell [$inst getName] $strong
+        puts "tree: [$inst getName] $weak to $strong"
+      }
+    }
+  }
+}
 
 # The port budgets follow the tree.
 set ::clock_tree_built 1

@@ -88,6 +88,9 @@ set tree_detached_masters {fakeram7_64x256 clk}
 # its 265 flops behind it the gate stands 195 ps ahead of them in the tree. Copies over
 # a grid of 3 by 2 regions stand later, and LVT gates set up 17 ps sooner.
 set tree_gate_copies {u_merge.u_output_gate.u_icg 3 2 ICGx2_ASAP7_75t_L}
+# The builder left a BUFx2 on a long branch, which drove 12 fF at 94 ps of slew, and
+# six port registers behind it came 49 ps after the mean at sign-off.
+set tree_buffer_upsize {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set hold_margin 10
 set tree_setup_margin 5
 
