@@ -82,7 +82,7 @@ $(eval $(call stage,rtu_tile,8_stitch,scan_stitch,$(TILE_DIR)/7_gplace.odb))
 $(eval $(call stage,rtu_tile,9_place,place,$(TILE_DIR)/8_stitch.odb))
 
 $(eval $(call stage,rtu_tile,10_cts,cts,$(TILE_DIR)/9_place.odb,flow/gate_copies.tcl flow/port_buffers.tcl))
-$(eval $(call stage,rtu_tile,11_groute,groute,$(TILE_DIR)/10_cts.odb))
+$(eval $(call stage,rtu_tile,11_groute,groute,$(TILE_DIR)/10_cts.odb,flow/port_buffers.tcl))
 $(eval $(call stage,rtu_tile,12_route,route,$(TILE_DIR)/11_groute.odb))
 $(eval $(call gds,rtu_tile,$(TILE_DIR)/12_route))
 
@@ -130,7 +130,7 @@ $(eval $(call stage,rtu_top,ir,ir_top,$(TOP_DIR)/9_place.odb))
 $(eval $(call stage,rtu_top,groute,global_route,$(TOP_DIR)/9_place.odb))
 
 $(eval $(call stage,rtu_top,10_cts,cts,$(TOP_DIR)/9_place.odb,flow/tree_detach.tcl flow/gate_copies.tcl flow/port_buffers.tcl))
-$(eval $(call stage,rtu_top,11_groute,groute,$(TOP_DIR)/10_cts.odb))
+$(eval $(call stage,rtu_top,11_groute,groute,$(TOP_DIR)/10_cts.odb,flow/port_buffers.tcl))
 $(eval $(call stage,rtu_top,12_route,route,$(TOP_DIR)/11_groute.odb))
 GDS_MACRO_LEFS_rtu_top = $(TILE_DIR)/views/rtu_tile.lef $(KIT_DIR)/lef/fakeram7_64x256.lef
 GDS_MACRO_GDS_rtu_top = $(TILE_DIR)/rtu_tile.gds

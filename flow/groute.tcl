@@ -18,6 +18,8 @@ report_worst_slack -min -digits 1
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# Setup repair can take out a buffer that stood between a port and logic.
+source flow/port_buffers.tcl
 detailed_placement
 check_placement
 global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
