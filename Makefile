@@ -19,7 +19,9 @@ help:
 	@echo "make flow-tile   the tile through placement; tile-route, tile-final after it"
 	@echo "make flow-top    the top through placement; top-route, top-final after it"
 	@echo "make checks      the project's own checks beside sign-off (make -k)"
-	@echo "make signoff     every level from a clean checkout, sign-off and own checks"
+	@echo "make signoff     every level from a clean checkout, sign-off, own checks, hand-off views"
+	@echo "make handoff     views for integration from the signed-off top (build/handoff)"
+	@echo "make doc-images  the layout pictures of the documents"
 
 # Reference model
 model-test:
@@ -44,8 +46,10 @@ ci: model-test
 	$(MAKE) early
 	@echo "ci: 5 passed, 0 failed"
 
-# Every level to GDS, then sign-off of the tile, then of the top, then the own checks
+# Every level to GDS, then sign-off of the tile, then of the top, then the own checks and
+# the hand-off views
 signoff: tile-final top-final
 	signoff run signoff/rtu_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/rtu_tile
 	signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/rtu_top
 	$(MAKE) -k checks
+	$(MAKE) handoff

@@ -207,6 +207,8 @@ handoff: top-final tile-final
 	done
 	cp $(TOP_DIR)/rtu_top.gds constraints/rtu_top.func.sdc constraints/rtu_top.shift.sdc $(HANDOFF_DIR)/
 	cp $(TILE_DIR)/rtu_tile.gds $(TILE_VIEWS) $(HANDOFF_DIR)/rtu_tile/
+	@test -f build/checks/ir/summary.txt || { echo "handoff: FAIL, no IR maps of the tile positions (make check-tile-ir)"; exit 1; }
+	mkdir -p $(HANDOFF_DIR)/ir && cp build/checks/ir/*.png build/checks/ir/summary.txt $(HANDOFF_DIR)/ir/
 	cd $(HANDOFF_DIR) && find . -type f ! -name '*.log' ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR)"
 
