@@ -224,3 +224,7 @@ doc-images: $(TOP_DIR)/12_route.odb $(TILE_DIR)/12_route.odb $(TOP_DIR)/9_place.
 	convert $(TOP_DIR)/doc_placed.png -colors 32 doc/images/rtu_top_placed.png
 	convert $(TOP_DIR)/doc_routed.png -colors 32 doc/images/rtu_top_routed.png
 	convert $(TILE_DIR)/doc_routed.png -colors 32 doc/images/rtu_tile_routed.png
+	@# The tiles of a row share their feed points: one IR map a row and rail (make check-tile-ir)
+	for map in u_tile_0_VDD u_tile_0_VSS u_tile_4_VDD u_tile_4_VSS; do \
+	  convert build/checks/ir/$$map.png -resize 40% -colors 16 doc/images/ir_$$map.png || exit 1; \
+	done
