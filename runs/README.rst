@@ -35,6 +35,10 @@ run   what                         stage         WNS ps  TNS ps  hold    overflo
 12    top sign-off, first          sign-off      n/a     n/a     n/a     n/a       0    n/a
 12    top sign-off                 sign-off      +10.0   0       +8.9    n/a       0    7,618
 13    IR on the workload's power   sign-off      n/a     n/a     n/a     n/a       n/a  n/a
+14    top, ports and tree mended   route         +11.8   0       +9.5    0         0    n/a
+14    tile sign-off, peak power    sign-off      +5.3    0       +8.0    n/a       0    2,628
+14    top sign-off, peak power     sign-off      +18.4   0       +9.0    n/a       0    7,681
+14    flat timing, both levels     checks        +12.5   0       +3.2    n/a       n/a  n/a
 ====  ===========================  ============  ======  ======  ======  ========  ===  ============
 
 The WNS of run 01 is the synthesis tool's own estimate of the layout. The top's area

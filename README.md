@@ -8,45 +8,67 @@ result to the box and triangle test unit, one transform per cycle. Nested result
 written back to their slot. The layout has eight hardened tiles, each an FP32 dot
 product with its error lane, around a spine with four 64x256 SRAM banks.
 
-![Placed top level](doc/images/rtu_top_placed.png)
+![Routed top level](doc/images/rtu_top_routed.png)
 
-## Targets and results
+The routed top: the spine with its four memory banks between two rows of four tiles.
+The routed tile, the placed top and an IR map of each tile row and rail are in
+`doc/images/`.
 
-Figures come from commit 152bf97 (sign-off runs of both levels, `make signoff`
-stages) and the bench at commit 2b14f0a or later. The design is **not signed off**:
-the tile gives SIGNOFF PASS, the top fails DRC on one rule (see below).
+## Status
+
+Both levels are signed off: `signoff run` gives **SIGNOFF PASS** for `rtu_tile` and
+for `rtu_top`, in both modes (`func`, `shift`) at the slow, typical and fast corners,
+with nothing pending. The figures below come from commit 553ab7d (layout) and the
+sign-off runs of run 14 (`runs/14-closure.rst`, excerpts in `runs/excerpts/`). The RTL
+is frozen at commit e33213e (see the specification, RTL freeze).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 909 ps | tile setup +5.3 ps, hold +8.0 ps; top setup +10.0 ps, hold +8.9 ps | sign-off, runs/10, runs/12 |
+| core clock, SS 0.63 V 100 C | 909 ps | tile setup +5.3 ps, hold +8.0 ps; top setup +18.4 ps, hold +9.0 ps | sign-off `slack` |
+| timing across the hierarchy | no negative slack | setup +12.5 ps (SS), hold +3.2 ps (FF), all tiles flat | `checks/flat_timing.tcl` |
 | throughput | 1 transform per cycle | 1.0 | bench `workload` |
 | latency, hand-off to output | at most 18 cycles | 14 | bench `workload` |
-| static IR drop, tile share | 0.4% at workload power | 0.154% VDD, 0.136% VSS | sign-off `ir`, tile |
-| static IR drop, top share | 2.0% at workload power | 1.79% VDD, 1.88% VSS | sign-off `ir`, top |
-| IR at 1.25 times peak, both levels added | 3% per rail | within the shares above (2.4% at 1.0x); the per-position script still reads the older estimate | checks/tile_ir |
-| SLVT share | at most 28% | 0% | checks/slvt_share.py |
-| tile utilization | 58% | 60.1% | sign-off `placement` |
-| channels between tiles | at most 12 um | 10.76 um | checks/floorplan_targets.py |
-| cells, all levels | about 222,000 (plan) | 191,303 (8 x 18,692 + 41,767) | checks/cell_count.py |
-| coverage | 90% lines and branches | 99.6% / 98.0% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off `mutants` |
-| DRC, top | no rule beyond a stock block's | **fails**: 28,888 V6.S.1-2-3 markers in the spine's M2-M7 via stacks | signoff/pending |
+| peak power (sustained stream) | none | tile 10.61 mW, top 163.7 mW | sign-off `power` |
+| static IR drop, tile share | 0.4% at peak power | 0.190% VDD, 0.168% VSS (fed over its pins) | sign-off `ir`, tile |
+| static IR drop, top share | 2.0% at peak power | 1.840% VDD, 1.918% VSS | sign-off `ir`, top |
+| IR at 1.25 times peak, levels added, each tile position | 3% per rail | 1.44% at worst (`u_tile_3`, VDD); tile alone 0.396% fed at the top's vias | `checks/tile_ir.py` |
+| SLVT share | at most 28% | 0% | `checks/slvt_share.py` |
+| tile utilization | 58% | 60.1% | `checks/floorplan_targets.py` |
+| channels between tiles | at most 12 um | 10.76 um | `checks/floorplan_targets.py` |
+| clock between tile and top registers | 40 ps | 10.5 ps | `checks/clock_tree.py` |
+| cells, all levels | about 222,000 (plan) | 209,377 (8 x 18,692 + 59,841) | `checks/cell_count.py` |
+| coverage, lines and branches | 90% | 99.6% / 98.0% | sign-off `coverage` |
+| mutants, all and control | 85% and 70% | top 30 of 30, 20 of 20; tile 29 of 30, 19 of 20 | sign-off `mutants` |
+| scan shift, all 36 chains | every bit out at the chain's length | pass on the final netlists | `checks/scan_chains.py` |
+| control outputs after reset, four states | never unknown | pass on RTL and netlists | `tb/rtu_xcheck_tb.sv` |
+| DRC and LVS | no rule beyond a stock block's | pass at both levels | sign-off `drc`, `lvs` |
 
-Open: the top's V6 via spacing (fix: a `-cut_pitch` on that grid connect, then a
-rebuild of the top from its grid and a new sign-off), flat timing across the
-hierarchy (script written, not yet run on the routed levels), and the eight-position
-tile IR script on the workload's power. Five mutants survive; the reasons are in
-`doc/verification.rst`. The RTL is not frozen yet.
+Open and noted:
+
+- Sign-off's DRC runs on a sample of windows (180 of the top's 896 and 36 of the tile's
+  49 in the runs above); further draws with `--seed` are in run 14.
+- The tile fed only at the top's vias drops 0.396% on VSS, just inside its 0.4% share.
+- Flat hold at the fast corner is 3.2 ps, about 5 ps less than at each level alone.
+- Two tile mutants survive; both are shown to be equivalent in `doc/verification.rst`
+  (Mutants). Sign-off's equivalence of the tile rests on random simulation for 47 of
+  6,526 compare points.
+- The memories have typical views only, so their timing and their 5 mW are estimates.
+- The locked limits give `cells` of 52,000 (tile) and 28,000 (top), twice the planned
+  26,000 and 14,000. Nothing fails on it.
+- The top's scan chains (212 to 2,144 flops) are not balanced against the tiles' (544),
+  since the 36 scan ports are fixed.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks of every landing, also run by `.ci/run` (about 15 minutes) |
+| `make ci` | the checks of every landing, also run by `.ci/run` (about 13 minutes) |
 | `make model-test` | unit tests of the reference model |
 | `make flow-tile`, `make tile-final` | the tile through placement, then to GDS and its views |
 | `make flow-top`, `make top-final` | the top through placement, then to GDS |
-| `make signoff` | both levels from a clean checkout, sign-off, then the own checks |
+| `make signoff` | both levels from a clean checkout, sign-off, the own checks, then `make handoff` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC and IR maps in `build/handoff` |
+| `make doc-images` | the layout pictures in `doc/images` |
 | `make checks` | the own checks beside sign-off (run with `-k`) |
 
 The project needs the sign-off command `signoff` (configurations in `signoff/`), the
