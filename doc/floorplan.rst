@@ -232,7 +232,10 @@ than the top's registers, so that the registers of both levels see the clock tog
 the tile pins at about 250 ps and the top's registers at 440 to 480 ps at the slow
 corner. The tree builder would put the memories on the tiles' early branch, so their
 clock pins are left off the clock net while the tree is built and are then joined to the
-nearest leaf buffer that drives registers alone.
+nearest leaf buffer that drives registers alone. The builder can leave a BUFx2 on a
+long branch, and one such buffer put six port registers 49 ps after the mean, beyond
+the 45 ps that sign-off allows, so every BUFx2 of the top's tree becomes a BUFx4 before
+the repairs.
 
 ``bt_ready`` opens the output register's clock gate within its 319 ps share, as
 ``op_valid`` does in the tile, so that gate too is copied over a grid of 3 by 2 regions
@@ -271,7 +274,9 @@ The banks' supply rails are on M4 and run east to west. Their M5 straps run betw
 M7 straps, never under them: M5 and M7 run the same way, and where they overlap the
 stacked vias run the strap's whole length, so their M6 pads cut every M6 track of the
 spine's buses over the banks (``runs/04-top-spine.rst``). Three M6 straps a net join
-each bank's M5 to the M7 straps, at the cost of 5% of the M6 tracks over a bank.
+each bank's M5 to the M7 straps, at the cost of 5% of the M6 tracks over a bank. Every
+connect into M7, from the spine's rails as from the banks' M6, uses the cut pitch of
+0.34 by 0.08 um that the V6 spacing rule needs.
 
 Bumps
 ~~~~~
@@ -314,15 +319,21 @@ top, its own cells (worst)     3.1%          2.8%          2.0%
 
 At the vectorless estimate the worst tile was ``u_tile_3`` in the south-east corner,
 where the bump grid, anchored at the lower left, leaves its last column 42 um from the
-east edge. Sign-off runs the workload instead, on which a tile draws 8.5 mW:
+east edge. Sign-off runs the workload instead, and takes the power over its sustained
+stream, a hand-off every cycle, which is the specification's peak power. There a tile
+draws 10.6 mW:
 
-=====  =============  ===============  ===============  =======
-level  power          VDD drop         VSS drop         share
-=====  =============  ===============  ===============  =======
-tile   8.5 mW         0.15%            0.14%            0.4%
-top    138.8 mW, all  1.79%            1.88%            2.0%
-=====  =============  ===============  ===============  =======
+=====  ==============  ===============  ===============  =======
+level  peak power      VDD drop         VSS drop         share
+=====  ==============  ===============  ===============  =======
+tile   10.6 mW         0.19%            0.17%            0.4%
+top    163.7 mW, all   1.84%            1.92%            2.0%
+=====  ==============  ===============  ===============  =======
 
-The top's worst drop is now at the memories (10 to 13 mV), fed through the bank grid,
-and the tiles drop 2 to 4 mV. Bumps centred on the die gained nothing, so the die keeps
-its size (``runs/13-ir-workload.rst``).
+The top's worst drop is at the memories (13 mV), fed through the bank grid, and the
+tiles drop 2 to 6 mV. Bumps centred on the die gained nothing, so the die keeps its
+size (``runs/13-ir-workload.rst``). Fed only at the top's M7 to M8 vias instead of over
+its whole pins, a tile drops 0.36% (VDD) and 0.40% (VSS), and with the top's drop at
+each position the worst sum is 1.15%, or 1.44% at 1.25 times the power
+(``runs/14-closure.rst``). If the drop must come down, the levers are more M6 straps
+across the banks and a VSS strap at each end of the operand gap.
