@@ -7,12 +7,14 @@ behaviour at the ports is specified in :doc:`interface`; the layout in :doc:`flo
 Hand-off views
 --------------
 
-``make handoff`` builds the views that integration takes: the GDS with the tiles merged,
+``make handoff`` builds the views that integration takes: the routed database and its
+DEF, the GDS with the tiles merged,
 the top's LEF abstract, its Liberty views at the slow, typical and fast corners, the
 final netlist, the extracted SPEF per corner and the sign-off SDC of each mode. The
 tile's own views are built as well, because the top instantiates the tile eight times,
 and the IR maps of the tile at each of its eight positions come with a table of the
-drops (``ir/summary.txt``). The Liberty views are timed on sign-off's extraction, so
+drops (``ir/summary.txt``), and so do the logs of the BIST runs that sign-off simulated
+on the final netlist (``bist/``). The Liberty views are timed on sign-off's extraction, so
 ``make handoff`` needs the top's sign-off run on the same DEF and fails without it.
 Timing figures that rest on the SRAM macro's typical-only view are estimates.
 

@@ -206,7 +206,12 @@ handoff: top-final tile-final
 	    || { echo "handoff: FAIL, see $(HANDOFF_DIR)/views_$$corner.log"; exit 1; }; \
 	done
 	cp $(TOP_DIR)/rtu_top.gds constraints/rtu_top.func.sdc constraints/rtu_top.shift.sdc $(HANDOFF_DIR)/
+	cp $(TOP_DIR)/12_route.odb $(HANDOFF_DIR)/rtu_top.odb && cp $(TOP_DIR)/12_route.def $(HANDOFF_DIR)/rtu_top.def
 	cp $(TILE_DIR)/rtu_tile.gds $(TILE_VIEWS) $(HANDOFF_DIR)/rtu_tile/
+	cp $(TILE_DIR)/12_route.odb $(HANDOFF_DIR)/rtu_tile/rtu_tile.odb && cp $(TILE_DIR)/12_route.def $(HANDOFF_DIR)/rtu_tile/rtu_tile.def
+	@# The BIST runs of sign-off's gate-level simulation on the final netlist
+	ls $(HANDOFF_SIGNOFF)/gatesim/final/run.test=bist*.log > /dev/null || { echo "handoff: FAIL, no BIST run on the final netlist"; exit 1; }
+	mkdir -p $(HANDOFF_DIR)/bist && cp $(HANDOFF_SIGNOFF)/gatesim/final/run.test=bist*.log $(HANDOFF_DIR)/bist/
 	@test -f build/checks/ir/summary.txt || { echo "handoff: FAIL, no IR maps of the tile positions (make check-tile-ir)"; exit 1; }
 	mkdir -p $(HANDOFF_DIR)/ir && cp build/checks/ir/*.png build/checks/ir/summary.txt $(HANDOFF_DIR)/ir/
 	cd $(HANDOFF_DIR) && find . -type f ! -name '*.log' ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
