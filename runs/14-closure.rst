@@ -132,6 +132,17 @@ The own checks, with the two sign-off runs above as their inputs::
     flat timing fast: pass, setup 148.5 ps, hold 3.2 ps
     equiv-tile: pass
 
+Sign-off's DRC judges a sample of windows, 180 of the top's 896 and 36 of the tile's 49.
+Two more draws of the top (``--only drc --seed 2`` and ``--seed 3``) and one of the
+tile (``--seed 2``) passed too.
+
+``make signoff`` was then run in a fresh clone of commit 7becd80, with an empty home
+folder: every level from an empty build folder, both sign-off runs, the own checks and
+the hand-off views, in 63 minutes on 15 cores. Both levels gave ``SIGNOFF PASS`` with
+``record`` compared against ``runs/signoff.csv`` within its 2%, and every own check gave
+the same result line as above. The clone has no locked limits beside it, so ``lock``
+was not applicable there; it passed in the runs above.
+
 The top's cell count rose from 41,767 at placement to 59,841 at the end of the flow,
 mostly hold buffers on the inputs of the spine's registers and memories, as run 11
 describes. The total of 209,377 is 0.94 of the plan's 222,000.

@@ -46,7 +46,9 @@ is frozen at commit e33213e (see the specification, RTL freeze).
 Open and noted:
 
 - Sign-off's DRC runs on a sample of windows (180 of the top's 896 and 36 of the tile's
-  49 in the runs above); further draws with `--seed` are in run 14.
+  49 a run); two more draws of the top and one of the tile passed as well (run 14).
+- `make signoff` in a fresh clone rebuilt both levels and passed sign-off, the own
+  checks and the hand-off in 63 minutes (run 14).
 - The tile fed only at the top's vias drops 0.396% on VSS, just inside its 0.4% share.
 - Flat hold at the fast corner is 3.2 ps, about 5 ps less than at each level alone.
 - Two tile mutants survive; both are shown to be equivalent in `doc/verification.rst`
