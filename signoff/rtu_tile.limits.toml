@@ -25,3 +25,8 @@ ir_drop_pct = 0.4
 [routing]
 top_layer = "M6"
 top_supply_layer = "M7"
+
+# Outline at RTL freeze: 58% utilization after growth, 68.58 x 69.66 um
+[[goal]]
+figure = "die_area_um2"
+max = 4780

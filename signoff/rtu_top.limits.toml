@@ -97,3 +97,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 18
+
+# Outline at RTL freeze: eight tiles, three 10.8 um channels and the 130.41 um spine, 317.52 x 275.13 um
+[[goal]]
+figure = "die_area_um2"
+max = 87400
