@@ -24,13 +24,15 @@ source /opt/signoff/sdc.tcl
 set spine [at_mean_arrival clk]
 
 # Operand bundle from the operand register at the spine centre
+# The minimum is the earliest arrival at any tile in the routed top at the fast corner
+# (33 ps after the mean, floorplan document, port budgets) less 10 ps.
 set operands [get_ports {op_valid op_coord[*] op_matrix[*] op_ray[*] op_err[*]}]
 set_input_delay {*}$spine -max 650 $operands
-set_input_delay {*}$spine -min 0 $operands
+set_input_delay {*}$spine -min 23 $operands
 
-# Advance and reset, fanned out from the spine's east end
+# Advance and reset, fanned out from the spine's east end (earliest 85 ps, less 10 ps)
 set_input_delay {*}$spine -max 650 [get_ports {advance rst_n}]
-set_input_delay {*}$spine -min 0 [get_ports {advance rst_n}]
+set_input_delay {*}$spine -min 75 [get_ports {advance rst_n}]
 
 # Results to the merge register at the spine's east end
 set_output_delay {*}$spine -max 650 [get_ports {res_valid res_value[*] res_error[*]}]

@@ -28,3 +28,8 @@ set_input_delay {*}$tester -max 4000 [all_inputs -no_clocks]
 set_input_delay {*}$tester -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$tester -max 4000 [all_outputs]
 set_output_delay {*}$tester -min 0 [all_outputs]
+
+# The operands, advance and reset come from the spine's registers in this mode too, and
+# no sooner than in functional mode.
+set_input_delay {*}$tester -min 23 [get_ports {op_valid op_coord[*] op_matrix[*] op_ray[*] op_err[*]}]
+set_input_delay {*}$tester -min 75 [get_ports {advance rst_n}]

@@ -126,9 +126,36 @@ tile's worst (``runs/08-tile-clock-tree.rst``).
 
 Every port that meets a logic gate gets a buffer of its own before the tree:
 ``op_valid``, ``rst_n``, and the outputs ``res_valid`` and ``scan_out`` whose drivers
-also feed logic. The operand inputs reach their registers through hold buffers, about
-three an input at the fast corner, because their budget allows a minimum delay of 0 at
-the mean clock arrival.
+also feed logic.
+
+Minimum input delays
+~~~~~~~~~~~~~~~~~~~~
+
+Every operand bit, the advance and the reset leave a spine register and pass the
+broadcast buffers, so they never reach a tile at the clock edge. We take the minimum
+from the routed top of run 14 at the fast corner: the earliest arrival at any of the
+eight tiles, counted from that tile's mean register clock arrival (its clock pin's
+arrival plus the tile's own mean insertion delay of 104 ps), less a margin of 10 ps.
+
+======================  ======================  ===========  ========
+ports                   earliest arrival        margin       minimum
+======================  ======================  ===========  ========
+``op_*``                33 ps (``u_tile_5``,    10 ps        23 ps
+                        ``op_valid``)
+``advance``, ``rst_n``  85 ps (``u_tile_5``,    10 ps        75 ps
+                        ``advance``)
+======================  ======================  ===========  ========
+
+The same minimums hold in scan shift, where the same registers drive the same wires.
+Before, the shift mode left these ports at 0, and since the timer checks a scan flop's
+data pin in shift mode too, most of the tile's hold buffers sat there. The tile's
+timing views carry the hold its ports still need, so the top is held to it without a
+constraint of its own, and flat timing at the fast corner checks every boundary path
+with both levels' parasitics (``runs/15-hold-at-cause.rst``).
+
+The operand registers still need about two hold buffers an input. They are clocked
+about 20 ps after the mean, because they sit behind the copies of the first stage's
+clock gate, which stand late in the tree for the sake of ``op_valid`` (see Clock tree).
 
 Power grid
 ~~~~~~~~~~

@@ -14,11 +14,12 @@ sdc = ["constraints/rtu_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/rtu_tile.shift.sdc"]
 
-# Operand bundle from the operand register at the spine centre
+# Operand bundle from the operand register at the spine centre; the minimum is the
+# routed top's earliest arrival at the fast corner less 10 ps (floorplan document)
 [[timing.port]]
 name = ["op_*"]
 modes = ["func"]
-input_ns = [0.0, 0.650]
+input_ns = [0.023, 0.650]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
@@ -26,7 +27,7 @@ load_ff = 5
 [[timing.port]]
 name = ["advance", "rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.650]
+input_ns = [0.075, 0.650]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
@@ -47,7 +48,22 @@ output_ns = [0.0, 0.650]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
-# Every port in scan shift
+# The spine's ports arrive no sooner in scan shift than in functional mode.
+[[timing.port]]
+name = ["op_*"]
+modes = ["shift"]
+input_ns = [0.023, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = ["advance", "rst_n"]
+modes = ["shift"]
+input_ns = [0.075, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# Every other port in scan shift
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
