@@ -84,6 +84,13 @@ set port_buffer_skip {clk pclk scan_en test_mode}
 # The tree reaches the tiles' clock pins early by their own trees, which their views give.
 set tree_options {-max_skew 30}
 set tree_detached_masters {fakeram7_64x256 clk}
+# The memories' inputs need 55 ps of hold with the derate, and in run 14 their read
+# paths kept 161 to 194 ps of slack at the slow corner while the address and write data
+# kept 37 to 127 ps behind two to four hold buffers each. A memory clocked about 50 ps
+# (fast corner) ahead of its registers needs few of those buffers.
+set tree_memory_advance 50
+# A memory's clock buffer adds about this much behind the net that feeds it.
+set tree_memory_stage 15
 # bt_ready opens the output register's clock gate within its 319 ps share, and with
 # its 265 flops behind it the gate stands 195 ps ahead of them in the tree. Copies over
 # a grid of 3 by 2 regions stand later, and LVT gates set up 17 ps sooner.
