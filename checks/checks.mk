@@ -18,11 +18,11 @@ TOP_SIGNOFF ?= build/signoff/rtu_top
 need = @for file in $(2); do test -f $$file || { echo "$(1): FAIL, missing: $$file"; exit 1; }; done
 
 .PHONY: checks check-slvt check-cell-count check-floorplan-targets check-clock-tree check-xcheck \
-	check-scan check-tile-ir check-flat-timing equiv-tile
+	check-scan check-tile-ir check-flat-timing equiv-tile hold-table
 
 # With -k every check runs, whatever the others give.
 checks: check-slvt check-cell-count check-floorplan-targets check-clock-tree check-xcheck check-scan \
-	check-tile-ir check-flat-timing equiv-tile
+	check-tile-ir check-flat-timing equiv-tile hold-table
 
 # Netlists of the layouts. No rule here names a file that the flow builds, so a check
 # never starts a layout stage; a netlist is written again when its DEF is newer or
@@ -145,3 +145,17 @@ equiv-tile: build/rtu_tile/9_place.odb
 	@DEF=build/rtu_tile/9_place.def VIEWS= NETLIST=build/equiv/rtu_tile_placed.v $(VIEW_RUN) checks/write_netlist.tcl \
 	  > build/equiv/netlist.log 2>&1 || { echo "equiv-tile: FAIL, see build/equiv/netlist.log"; exit 1; }
 	@$(EQUIV_TILE_RUN) build/equiv/rtu_tile_placed.v $(TILE_RTL)
+
+# Hold buffers of each routed level by the class of path they pad (a report, for runs/)
+hold-table:
+	$(call need,hold table,$(TILE_DEF:.def=.odb) $(TOP_DEF:.def=.odb))
+	@mkdir -p $(CHECKS)/hold
+	@status=0; \
+	for level in rtu_tile rtu_top; do \
+	  layout=$$( [ $$level = rtu_tile ] && echo $(TILE_DEF:.def=.odb) || echo $(TOP_DEF:.def=.odb) ); \
+	  ODB=$$layout OUT=$(CHECKS)/hold/$$level.tsv $(FLAT_RUN) checks/hold_buffers.tcl > $(CHECKS)/hold/$$level.log 2>&1 \
+	    && grep -q total $(CHECKS)/hold/$$level.tsv \
+	    || { echo "hold table $$level: FAIL, see $(CHECKS)/hold/$$level.log"; status=1; continue; }; \
+	  awk -F '\t' '{ printf "hold buffers %s, %s: %s\n", $$1, $$2, $$3 }' $(CHECKS)/hold/$$level.tsv; \
+	done; \
+	exit $$status
