@@ -10,5 +10,8 @@ SIM_NETLIST = -nospecify
 # Flat timing of the whole hierarchy takes the layout tool a fraction of the timer's time.
 FLAT_RUN = laypnr -exit
 
+# The top's IR solve, in seconds where OpenROAD takes minutes a rail
+IR_RUN = laypnr -exit
+
 # Equivalence of the placed tile with its RTL (tools/equiv_tile.yaml)
 EQUIV_TILE_RUN = bash tools/equiv_tile.sh
