@@ -18,11 +18,11 @@ TOP_SIGNOFF ?= build/signoff/rtu_top
 need = @for file in $(2); do test -f $$file || { echo "$(1): FAIL, missing: $$file"; exit 1; }; done
 
 .PHONY: checks check-slvt check-cell-count check-floorplan-targets check-clock-tree check-xcheck \
-	check-scan check-tile-ir check-flat-timing equiv-tile hold-table
+	check-scan check-ir check-tile-ir check-flat-timing equiv-tile hold-table
 
 # With -k every check runs, whatever the others give.
 checks: check-slvt check-cell-count check-floorplan-targets check-clock-tree check-xcheck check-scan \
-	check-tile-ir check-flat-timing equiv-tile hold-table
+	check-ir check-flat-timing equiv-tile hold-table
 
 # Netlists of the layouts. No rule here names a file that the flow builds, so a check
 # never starts a layout stage; a netlist is written again when its DEF is newer or
@@ -111,22 +111,41 @@ check-scan: $(NETLISTS) $(CHECKS)/cells/asap7_cells.v
 	done; \
 	exit $$status
 
-# IR drop of the tile fed where the top's grid meets it, at each of the eight positions,
-# with each cell at its power on the workload and the top's drop from its sign-off run
+# Static IR drop at 1.25 times the workload's peak power, against the specification's 3%
+# per rail. The top is solved on the routed database, fed at sign-off's bump points, and
+# again in OpenROAD for its maps. Each tile position is then solved fed at the top's vias,
+# and the top's drop at that tile is added. IR_SCALE and IR_OUT can be given on make's
+# command line.
+IR_SCALE ?= 1.25
+IR_LIMIT_PCT = 3.0
+IR_OUT ?= $(CHECKS)/ir
+TOP_LAYOUT = $(TOP_DEF:.def=.odb)
 TILE_INSTANCE_POWER = $(TILE_SIGNOFF)/power/instances.tsv
-TOP_IR = $(TOP_SIGNOFF)/ir
+TOP_INSTANCE_POWER = $(TOP_SIGNOFF)/power/instances.tsv
+ir_step_failed = { grep -h "$(1): FAIL" $(2) || echo "ir: FAIL, see $(2)"; exit 1; }
 
-check-tile-ir:
-	$(call need,tile ir,$(TILE_DEF) $(TOP_DEF) $(TILE_LEF) $(TILE_INSTANCE_POWER) $(TOP_IR)/VDD.voltage.csv $(TOP_IR)/VSS.voltage.csv)
-	@cmp -s $(TILE_SIGNOFF)/layout/final.def $(TILE_DEF) || { echo "tile ir: FAIL, sign-off of the tile did not run on $(TILE_DEF)"; exit 1; }
-	@cmp -s $(TOP_SIGNOFF)/layout/final.def $(TOP_DEF) || { echo "tile ir: FAIL, sign-off of the top did not run on $(TOP_DEF)"; exit 1; }
-	@rm -rf $(CHECKS)/ir && mkdir -p $(CHECKS)/ir/feed
-	@python3 checks/tile_feed_points.py $(TOP_DEF) $(TILE_LEF) $(SUPPLY_VOLTS) $(CHECKS)/ir/feed > $(CHECKS)/ir/feed.log \
-	  || { cat $(CHECKS)/ir/feed.log; exit 1; }
-	@DEF=$(TILE_DEF) FEED_DIR=$(CHECKS)/ir/feed OUT=$(CHECKS)/ir INSTANCE_POWER=$(TILE_INSTANCE_POWER) \
-	  CHECK_THREADS=$(CHECK_THREADS) $(VIEW_RUN) checks/tile_ir.tcl > $(CHECKS)/ir/run.log 2>&1 \
-	  || { grep -h "tile ir: FAIL" $(CHECKS)/ir/run.log || echo "tile ir: FAIL, see $(CHECKS)/ir/run.log"; exit 1; }
-	@python3 checks/tile_ir.py $(CHECKS)/ir $(TOP_IR) $(SUPPLY_VOLTS)
+check-ir:
+	$(call need,ir,$(TILE_DEF) $(TOP_DEF) $(TOP_LAYOUT) $(TILE_LEF) $(TILE_INSTANCE_POWER) $(TOP_INSTANCE_POWER) \
+	  $(TOP_SIGNOFF)/ir/VDD.voltage.csv $(TOP_SIGNOFF)/ir/VSS.voltage.csv)
+	@cmp -s $(TILE_SIGNOFF)/layout/final.def $(TILE_DEF) || { echo "ir: FAIL, sign-off of the tile did not run on $(TILE_DEF)"; exit 1; }
+	@cmp -s $(TOP_SIGNOFF)/layout/final.def $(TOP_DEF) || { echo "ir: FAIL, sign-off of the top did not run on $(TOP_DEF)"; exit 1; }
+	@rm -rf $(IR_OUT) && mkdir -p $(IR_OUT)/top $(IR_OUT)/top_maps $(IR_OUT)/feed $(IR_OUT)/tile
+	@python3 checks/ir_inputs.py signoff/rtu_top.toml $(TOP_INSTANCE_POWER) $(TILE_INSTANCE_POWER) $(IR_OUT)/inputs \
+	  > $(IR_OUT)/inputs.log || { cat $(IR_OUT)/inputs.log; exit 1; }
+	@LAYOUT=$(TOP_LAYOUT) INPUTS=$(IR_OUT)/inputs SCALES="$(IR_SCALE) 1" OUT=$(IR_OUT)/top CHECK_THREADS=$(CHECK_THREADS) \
+	  $(IR_RUN) checks/top_ir.tcl > $(IR_OUT)/top/run.log 2>&1 || $(call ir_step_failed,top ir,$(IR_OUT)/top/run.log)
+	@LAYOUT=$(TOP_DEF) INPUTS=$(IR_OUT)/inputs SCALES=$(IR_SCALE) MAPS=1 OUT=$(IR_OUT)/top_maps CHECK_THREADS=$(CHECK_THREADS) \
+	  $(VIEW_RUN) checks/top_ir.tcl > $(IR_OUT)/top_maps/run.log 2>&1 || $(call ir_step_failed,top ir,$(IR_OUT)/top_maps/run.log)
+	@python3 checks/tile_feed_points.py $(TOP_DEF) $(TILE_LEF) $(SUPPLY_VOLTS) $(IR_OUT)/top/top_$(IR_SCALE)x_VDD.csv \
+	  $(IR_OUT)/top/top_$(IR_SCALE)x_VSS.csv $(IR_OUT)/feed > $(IR_OUT)/feed.log || { cat $(IR_OUT)/feed.log; exit 1; }
+	@DEF=$(TILE_DEF) FEED_DIR=$(IR_OUT)/feed OUT=$(IR_OUT)/tile INSTANCE_POWER=$(TILE_INSTANCE_POWER) SCALE=$(IR_SCALE) \
+	  CHECK_THREADS=$(CHECK_THREADS) $(VIEW_RUN) checks/tile_ir.tcl > $(IR_OUT)/tile/run.log 2>&1 \
+	  || $(call ir_step_failed,tile ir,$(IR_OUT)/tile/run.log)
+	@cp $(IR_OUT)/tile/u_tile_*.png $(IR_OUT)/top_maps/top_VDD.png $(IR_OUT)/top_maps/top_VSS.png $(IR_OUT)/
+	@python3 checks/ir_summary.py $(IR_OUT) $(SUPPLY_VOLTS) $(IR_SCALE) $(IR_LIMIT_PCT) $(TOP_SIGNOFF)/ir
+
+# The former name, which the hand-off's messages use
+check-tile-ir: check-ir
 
 # Flat timing of both routed levels with their parasitics
 check-flat-timing:

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Where the top's grid feeds each tile: tile_feed_points.py TOP.def TILE.lef VOLTS OUT_FOLDER"""
+"""Where the top's grid feeds each tile, and the top's drop there:
+tile_feed_points.py TOP.def TILE.lef VOLTS TOP_VDD.csv TOP_VSS.csv OUT_FOLDER"""
+import csv
 import os
 import re
 import sys
@@ -67,23 +69,47 @@ def local(x, y, origin_x, origin_y, orient, width, height):
     }[orient]
 
 
+def tile_voltages(path):
+    """Voltage at each tile's supply pins in the top's IR run."""
+    if not os.path.exists(path):
+        fail(f"missing: {path}")
+    voltages = {}
+    with open(path) as file:
+        for row in csv.DictReader(file):
+            if row.get("Instance", "").startswith("u_tile_"):
+                try:
+                    voltages[row["Instance"]] = float(row["Voltage"])
+                except (KeyError, TypeError, ValueError):
+                    fail(f"unread line in {path}: {row}")
+    return voltages
+
+
 def main():
-    if len(sys.argv) != 5:
-        sys.exit("usage: tile_feed_points.py TOP.def TILE.lef VOLTS OUT_FOLDER")
-    top_def, tile_lef, volts, folder = sys.argv[1], sys.argv[2], float(sys.argv[3]), sys.argv[4]
+    if len(sys.argv) != 7:
+        sys.exit("usage: tile_feed_points.py TOP.def TILE.lef VOLTS TOP_VDD.csv TOP_VSS.csv OUT_FOLDER")
+    top_def, tile_lef, volts, folder = sys.argv[1], sys.argv[2], float(sys.argv[3]), sys.argv[6]
     (width, height), pins = tile_pins(tile_lef)
     tiles, points = read_top(top_def)
     if len(tiles) != 8:
         fail(f"{top_def} places {len(tiles)} tiles, not 8")
     os.makedirs(folder, exist_ok=True)
+    top = {net: tile_voltages(path) for net, path in zip(NETS, sys.argv[4:6])}
+    table = open(os.path.join(folder, "feed.tsv"), "w")
+    table.write("position\tnet\tvias\ttop_drop_mv\n")
 
     # Every M7-to-M8 via over a tile feeds that tile. Its pitch is not the bumps', so each
-    # position gets its own sources, in the tile's coordinates.
+    # position gets its own sources, in the tile's coordinates. The solver takes one voltage
+    # for all sources of a net and treats a ground source above 0 V as a supply, so the
+    # tile is fed at the nominal voltage and the top's drop at its pins is added later,
+    # which is the same as feeding every via at the top's voltage there.
     for name, origin_x, origin_y, orient in sorted(tiles):
         if orient not in ("N", "FS", "FN", "S"):
             fail(f"{name} is turned ({orient})")
         counts = []
         for net in NETS:
+            if name not in top[net]:
+                fail(f"the top's {net} run has no voltage at {name}")
+            top_drop = 1000 * (volts - top[net][name] if net == "VDD" else top[net][name])
             sources = []
             for x, y, via in points[net]:
                 if not (origin_x <= x <= origin_x + width and origin_y <= y <= origin_y + height):
@@ -98,8 +124,10 @@ def main():
             with open(os.path.join(folder, f"{name}_{net}.src"), "w") as out:
                 for tile_x, tile_y, via_width in sorted(sources):
                     out.write(f"{tile_x:.3f}, {tile_y:.3f}, {via_width:.3f}, {volts if net == 'VDD' else 0.0:.3f}\n")
-            counts.append(f"{net} {len(sources)}")
-        print(f"{name} ({orient}): {', '.join(counts)} feed points")
+            table.write(f"{name}\t{net}\t{len(sources)}\t{top_drop:.4f}\n")
+            counts.append(f"{net} {len(sources)} feed points, top {top_drop:.2f} mV")
+        print(f"{name} ({orient}): {', '.join(counts)}")
+    table.close()
 
 
 if __name__ == "__main__":

@@ -16,7 +16,8 @@ source $kit_rc_script
 set block [ord::get_db_block]
 
 # Each instance draws what sign-off's power check found for it on the workload's
-# sustained stream, so the drop needs no scaling.
+# sustained stream, times the scale asked for.
+set scale $::env(SCALE)
 set file [open $::env(INSTANCE_POWER)]
 gets $file header
 set total 0.0
@@ -30,6 +31,7 @@ while {[gets $file line] >= 0} {
     puts "tile ir: FAIL, $name of the power list is not in the layout"
     exit 1
   }
+  set power [expr {$scale * $power}]
   set_pdnsim_inst_power -inst $name -power $power
   set total [expr {$total + $power}]
   incr count
@@ -66,12 +68,16 @@ foreach sources [lsort [glob $::env(FEED_DIR)/*.src]] {
   analyze_power_grid -net $net -vsrc $sources -voltage_file $out/${position}_$net.csv
   puts "ir: $position $net solved in [expr {[clock seconds] - $start}] s"
 
-  gui::set_heatmap IRDrop Net $net
-  gui::set_heatmap IRDrop Layer M1
-  gui::set_heatmap IRDrop GridX 2
-  gui::set_heatmap IRDrop GridY 2
-  gui::set_heatmap IRDrop rebuild
-  save_image -resolution 0.05 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
-    -display_option {{Heat Maps/IR Drop} true} $out/${position}_$net.png
+  # The heat map takes its layer only once it has been drawn, and the first picture of a
+  # session comes out without the map, so each map is drawn twice.
+  foreach pass {first final} {
+    gui::set_heatmap IRDrop Net $net
+    gui::set_heatmap IRDrop Layer M1
+    gui::set_heatmap IRDrop GridX 2
+    gui::set_heatmap IRDrop GridY 2
+    gui::set_heatmap IRDrop rebuild
+    save_image -resolution 0.05 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+      -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+      -display_option {{Heat Maps/IR Drop} true} $out/${position}_$net.png
+  }
 }

@@ -362,5 +362,7 @@ tiles drop 2 to 6 mV. Bumps centred on the die gained nothing, so the die keeps 
 size (``runs/13-ir-workload.rst``). Fed only at the top's M7 to M8 vias instead of over
 its whole pins, a tile drops 0.36% (VDD) and 0.40% (VSS), and with the top's drop at
 each position the worst sum is 1.15%, or 1.44% at 1.25 times the power
-(``runs/14-closure.rst``). If the drop must come down, the levers are more M6 straps
+(``runs/14-closure.rst``). Solved at 1.25 times the power instead, with each memory at
+6.25 mW, the top drops 2.39% (VDD) and 2.28% (VSS) at worst, in its own cells, and the
+worst tile position sums to 1.33% (``make check-ir``). If the drop must come down, the levers are more M6 straps
 across the banks and a VSS strap at each end of the operand gap.

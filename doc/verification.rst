@@ -25,8 +25,8 @@ make target                  measures                          limit
 ``check-xcheck``             control outputs after reset       never unknown
 ``check-scan``               shift through every chain         each bit out after the chain's
                                                                length
-``check-tile-ir``            tile drop at its eight positions  3% per rail with the top's drop,
-                                                               at 1.25 times peak power
+``check-ir``                 top drop, and the tile's at its   3% per rail, the levels added,
+                             eight positions                   at 1.25 times peak power
 ``check-flat-timing``        setup and hold, both levels flat  no negative slack
 ``equiv-tile``               placed tile against its RTL       proved equal
 ===========================  ================================  =================================
@@ -195,27 +195,50 @@ chain's length later, inverted when the count of inversions is odd. The tile run
 with its four chains, and the top runs with all eight tile netlists linked, so its 36
 chains include the 32 that pass through the tiles.
 
-IR drop of the tile positions
------------------------------
+IR drop at 1.25 times peak power
+--------------------------------
+
+The specification allows 3% of static drop per rail at 1.25 times the peak power, and
+``check-ir`` solves both levels at that power instead of scaling a drop found at the
+peak. Every instance draws 1.25 times what its level's sign-off run found for it on the
+workload's sustained stream (``power/instances.tsv``), each tile 1.25 times the sum of
+its own cells (13.26 mW) and each memory 1.25 times the 5 mW that the specification
+gives it (6.25 mW).
+
+The top is solved by the layout tool on its routed database, with the M8 and M9
+resistance of the flow's own IR run, fed at the bump points that the sign-off
+configuration lists under ``[power]`` (``checks/top_ir.tcl``). It is solved once more at
+1 times the power, as a check against sign-off's own figures. The layout tool draws no
+pictures, so OpenROAD solves the top a third time for the maps (``top_VDD.png`` and
+``top_VSS.png``). With the same resistance settings OpenROAD finds a larger drop, which
+``summary.txt`` lists beside the others, but the verdict does not use it.
 
 The tile is one abstract at eight places, and its supply pitch does not match the 50 um
-bumps, so ``check-tile-ir`` solves the tile's grid once for each position and rail. The
-sources are the M7-to-M8 vias that the top's DEF places on that tile's M7 supply pins,
-moved into the tile's coordinates (``checks/tile_feed_points.py``). The tiles of one row
-stand at the same height under the M8 straps, so their sources match and each row is
-solved once. Every cell draws the power that the tile's sign-off run found for it on the
-workload's sustained stream (``power/instances.tsv`` of that run), which is the peak
-power of the specification. The top's drop at each tile is the worst over that tile's
-supply pins in the top's sign-off IR run (``ir/VDD.voltage.csv`` and ``VSS``), which
-counts each tile at the same power. Both sign-off runs must have read the DEFs that the
-check reads, or it fails. An IR map of each position and rail is written beside the
-results (``build/checks/ir/u_tile_N_VDD.png``), and a table of every position in
-``summary.txt``.
+bumps, so the tile's grid is solved once for each position and rail. The sources are
+the M7-to-M8 vias that the top's DEF places on that tile's M7 supply pins, moved into the
+tile's coordinates (``checks/tile_feed_points.py``). The top's part at a position is its
+drop at that tile's pins, and it is added to the tile's worst drop. This is the same as
+feeding every via of the tile at the top's voltage there, which the solver cannot do
+directly: it takes one voltage for all the sources of a net, and it treats a ground
+source above 0 V as a supply. The tiles of a row therefore share their solve and their
+maps. Both sign-off runs must have read the DEFs that the check reads, or it fails.
 
-At peak power the drops may add up to 2.4% per rail, which is 3% at 1.25 times that
-power. The tile's share is 0.4% and the top's 2.0%. The check fails when the
-sum at any position and rail is over 3% at 1.25 times the power, or when either level
-is over its share.
+============================================  =========================================
+``build/checks/ir/``                          holds
+============================================  =========================================
+``summary.txt``                               the figures: the top's worst drop per rail
+                                              at 1.25 and 1 times the power beside
+                                              sign-off's, and each position's tile, top
+                                              and summed drop
+``u_tile_N_VDD.png``, ``u_tile_N_VSS.png``    the IR map of each position and rail
+``top_VDD.png``, ``top_VSS.png``              the top's maps, from OpenROAD's run
+``top/``, ``feed/``, ``tile/``                the voltage files, sources and logs
+============================================  =========================================
+
+The check fails when the top's worst drop or the sum at any position is over 3% on
+either rail. ``make check-ir IR_SCALE=3 IR_OUT=build/checks/ir_3x`` runs it at another
+power into another folder. At 3 times the peak power it fails with ``ir top: FAIL``
+(5.73% VDD, 5.46% VSS), while the worst tile position still sums to 2.97%.
 
 Flat timing
 -----------

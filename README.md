@@ -31,7 +31,7 @@ is frozen at commit e33213e (see the specification, RTL freeze).
 | peak power (sustained stream) | none | tile 10.61 mW, top 163.7 mW | sign-off `power` |
 | static IR drop, tile share | 0.4% at peak power | 0.190% VDD, 0.168% VSS (fed over its pins) | sign-off `ir`, tile |
 | static IR drop, top share | 2.0% at peak power | 1.840% VDD, 1.918% VSS | sign-off `ir`, top |
-| IR at 1.25 times peak, levels added, each tile position | 3% per rail | 1.44% at worst (`u_tile_3`, VDD); tile alone 0.396% fed at the top's vias | `checks/tile_ir.py` |
+| IR at 1.25 times peak, solved at that power | 3% per rail | top 2.39% VDD, 2.28% VSS; tile positions 1.33% at worst (`u_tile_3`, VDD: 0.41% tile + 0.92% top) | `checks/ir_summary.py` |
 | SLVT share | at most 28% | 0% | `checks/slvt_share.py` |
 | tile utilization | 58% | 60.1% | `checks/floorplan_targets.py` |
 | channels between tiles | at most 12 um | 10.76 um | `checks/floorplan_targets.py` |
