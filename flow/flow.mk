@@ -26,7 +26,7 @@ SIGNOFF_SDC = /opt/signoff/sdc.tcl
 FLOW_COMMON = flow/open.tcl flow/kit.tcl flow/options.tcl $(LAYOUT_OPTIONS)
 
 .PHONY: FORCE flow-tile flow-top tile-views ci-flow flow-check top-picture \
-	tile-cts tile-groute tile-route tile-gds tile-final top-cts top-groute top-route top-gds top-final
+	tile-cts tile-groute tile-route tile-eco tile-gds tile-final top-cts top-groute top-route top-eco top-gds top-final
 
 # Kit views for the GDS stream
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
@@ -84,30 +84,32 @@ $(eval $(call stage,rtu_tile,9_place,place,$(TILE_DIR)/8_stitch.odb))
 $(eval $(call stage,rtu_tile,10_cts,cts,$(TILE_DIR)/9_place.odb,flow/gate_copies.tcl flow/port_buffers.tcl))
 $(eval $(call stage,rtu_tile,11_groute,groute,$(TILE_DIR)/10_cts.odb,flow/port_buffers.tcl))
 $(eval $(call stage,rtu_tile,12_route,route,$(TILE_DIR)/11_groute.odb))
-$(eval $(call gds,rtu_tile,$(TILE_DIR)/12_route))
+$(eval $(call stage,rtu_tile,13_eco,eco,$(TILE_DIR)/12_route.odb))
+$(eval $(call gds,rtu_tile,$(TILE_DIR)/13_eco))
 
 flow-tile: $(TILE_DIR)/9_place.odb
 tile-cts: $(TILE_DIR)/10_cts.odb
 tile-groute: $(TILE_DIR)/11_groute.odb
 tile-route: $(TILE_DIR)/12_route.odb
+tile-eco: $(TILE_DIR)/13_eco.odb
 tile-gds: $(TILE_DIR)/rtu_tile.gds
 tile-final: tile-gds tile-views
 
-# Tile views for the top, from the routed tile: abstract LEF and one Liberty view a
+# Tile views for the top, from the repaired tile: abstract LEF and one Liberty view a
 # corner, each corner in a session of its own so that no view takes another corner's
 # delays. The power estimate and the tile's own IR run go with them, for the top's IR run.
 TILE_VIEWS = $(TILE_DIR)/views/rtu_tile.lef $(foreach corner,slow typical fast,$(TILE_DIR)/views/rtu_tile_$(corner).lib) \
 	$(TILE_DIR)/views/rtu_tile_power.txt
 
-$(TILE_DIR)/stamps/views: $(TILE_DIR)/12_route.odb FORCE
+$(TILE_DIR)/stamps/views: $(TILE_DIR)/13_eco.odb FORCE
 	@$(STAMP) $@ $< flow/views_tile.tcl flow/power_tile.tcl $(FLOW_COMMON) flow/rtu_tile.cfg.tcl constraints/rtu_tile.func.sdc $(SIGNOFF_SDC)
 
 $(TILE_VIEWS) &: $(TILE_DIR)/stamps/views
 	for corner in slow typical fast; do \
-	  LEVEL=rtu_tile STAGE_IN=$(TILE_DIR)/12_route.odb VIEW_CORNER=$$corner \
+	  LEVEL=rtu_tile STAGE_IN=$(TILE_DIR)/13_eco.odb VIEW_CORNER=$$corner \
 	  $(PNR_RUN) flow/views_tile.tcl > $(TILE_DIR)/views_$$corner.log 2>&1 || exit 1; \
 	done
-	LEVEL=rtu_tile STAGE_IN=$(TILE_DIR)/12_route.odb STAGE_OUT=$(TILE_DIR)/power \
+	LEVEL=rtu_tile STAGE_IN=$(TILE_DIR)/13_eco.odb STAGE_OUT=$(TILE_DIR)/power \
 	$(PNR_RUN) flow/power_tile.tcl > $(TILE_DIR)/power.log 2>&1
 
 tile-views: $(TILE_VIEWS)
@@ -132,27 +134,29 @@ $(eval $(call stage,rtu_top,groute,global_route,$(TOP_DIR)/9_place.odb))
 $(eval $(call stage,rtu_top,10_cts,cts,$(TOP_DIR)/9_place.odb,flow/tree_detach.tcl flow/gate_copies.tcl flow/port_buffers.tcl))
 $(eval $(call stage,rtu_top,11_groute,groute,$(TOP_DIR)/10_cts.odb,flow/port_buffers.tcl))
 $(eval $(call stage,rtu_top,12_route,route,$(TOP_DIR)/11_groute.odb))
+$(eval $(call stage,rtu_top,13_eco,eco,$(TOP_DIR)/12_route.odb))
 GDS_MACRO_LEFS_rtu_top = $(TILE_DIR)/views/rtu_tile.lef $(KIT_DIR)/lef/fakeram7_64x256.lef
 GDS_MACRO_GDS_rtu_top = $(TILE_DIR)/rtu_tile.gds
 # The memory is the kit's and has no layout.
 GDS_ALLOW_EMPTY_rtu_top = fakeram7_64x256
-$(eval $(call gds,rtu_top,$(TOP_DIR)/12_route))
+$(eval $(call gds,rtu_top,$(TOP_DIR)/13_eco))
 
 flow-top: $(TOP_DIR)/ir.odb $(TOP_DIR)/groute.odb $(TOP_DIR)/rtu_top_placed.png
 top-cts: $(TOP_DIR)/10_cts.odb
 top-groute: $(TOP_DIR)/11_groute.odb
 top-route: $(TOP_DIR)/12_route.odb
+top-eco: $(TOP_DIR)/13_eco.odb
 top-gds: $(TOP_DIR)/rtu_top.gds
 top-final: top-gds
 
 top-picture: $(TOP_DIR)/rtu_top_placed.png $(TOP_DIR)/rtu_top_routed.png $(TILE_DIR)/rtu_tile_routed.png
 
-$(TOP_DIR)/rtu_top_routed.png: $(TOP_DIR)/12_route.odb flow/picture.tcl
-	DEF=$(TOP_DIR)/12_route.def VIEWS="$(TILE_DIR)/views/rtu_tile.lef" IMAGE=$@ \
+$(TOP_DIR)/rtu_top_routed.png: $(TOP_DIR)/13_eco.odb flow/picture.tcl
+	DEF=$(TOP_DIR)/13_eco.def VIEWS="$(TILE_DIR)/views/rtu_tile.lef" IMAGE=$@ \
 	$(VIEW_RUN) flow/picture.tcl > $(TOP_DIR)/picture_routed.log 2>&1
 
-$(TILE_DIR)/rtu_tile_routed.png: $(TILE_DIR)/12_route.odb flow/picture.tcl
-	DEF=$(TILE_DIR)/12_route.def VIEWS= RESOLUTION=0.08 IMAGE=$@ \
+$(TILE_DIR)/rtu_tile_routed.png: $(TILE_DIR)/13_eco.odb flow/picture.tcl
+	DEF=$(TILE_DIR)/13_eco.def VIEWS= RESOLUTION=0.08 IMAGE=$@ \
 	$(VIEW_RUN) flow/picture.tcl > $(TILE_DIR)/picture_routed.log 2>&1
 
 $(TOP_DIR)/rtu_top_placed.png: $(TOP_DIR)/9_place.odb flow/picture.tcl
@@ -192,8 +196,8 @@ HANDOFF_SPEF_fast = FF
 
 .PHONY: handoff
 handoff: top-final tile-final
-	@cmp -s $(HANDOFF_SIGNOFF)/layout/final.def $(TOP_DIR)/12_route.def \
-	  || { echo "handoff: FAIL, sign-off of the top did not run on $(TOP_DIR)/12_route.def"; exit 1; }
+	@cmp -s $(HANDOFF_SIGNOFF)/layout/final.def $(TOP_DIR)/13_eco.def \
+	  || { echo "handoff: FAIL, sign-off of the top did not run on $(TOP_DIR)/13_eco.def"; exit 1; }
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/rtu_tile
 	for corner in slow typical fast; do \
 	  case $$corner in slow) spef=$(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_SPEF_slow).spef;; \
@@ -201,14 +205,14 @@ handoff: top-final tile-final
 	    fast) spef=$(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_SPEF_fast).spef;; esac; \
 	  test -f $$spef || { echo "handoff: FAIL, missing: $$spef"; exit 1; }; \
 	  cp $$spef $(HANDOFF_DIR)/rtu_top_$$corner.spef; \
-	  LEVEL=rtu_top STAGE_IN=$(TOP_DIR)/12_route.odb VIEW_CORNER=$$corner SPEF=$$spef HANDOFF_DIR=$(HANDOFF_DIR) \
+	  LEVEL=rtu_top STAGE_IN=$(TOP_DIR)/13_eco.odb VIEW_CORNER=$$corner SPEF=$$spef HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
 	    || { echo "handoff: FAIL, see $(HANDOFF_DIR)/views_$$corner.log"; exit 1; }; \
 	done
 	cp $(TOP_DIR)/rtu_top.gds constraints/rtu_top.func.sdc constraints/rtu_top.shift.sdc $(HANDOFF_DIR)/
-	cp $(TOP_DIR)/12_route.odb $(HANDOFF_DIR)/rtu_top.odb && cp $(TOP_DIR)/12_route.def $(HANDOFF_DIR)/rtu_top.def
+	cp $(TOP_DIR)/13_eco.odb $(HANDOFF_DIR)/rtu_top.odb && cp $(TOP_DIR)/13_eco.def $(HANDOFF_DIR)/rtu_top.def
 	cp $(TILE_DIR)/rtu_tile.gds $(TILE_VIEWS) $(HANDOFF_DIR)/rtu_tile/
-	cp $(TILE_DIR)/12_route.odb $(HANDOFF_DIR)/rtu_tile/rtu_tile.odb && cp $(TILE_DIR)/12_route.def $(HANDOFF_DIR)/rtu_tile/rtu_tile.def
+	cp $(TILE_DIR)/13_eco.odb $(HANDOFF_DIR)/rtu_tile/rtu_tile.odb && cp $(TILE_DIR)/13_eco.def $(HANDOFF_DIR)/rtu_tile/rtu_tile.def
 	@# The BIST runs of sign-off's gate-level simulation on the final netlist
 	ls $(HANDOFF_SIGNOFF)/gatesim/final/run.test=bist*.log > /dev/null || { echo "handoff: FAIL, no BIST run on the final netlist"; exit 1; }
 	mkdir -p $(HANDOFF_DIR)/bist && cp $(HANDOFF_SIGNOFF)/gatesim/final/run.test=bist*.log $(HANDOFF_DIR)/bist/
@@ -219,12 +223,12 @@ handoff: top-final tile-final
 
 # Pictures committed with the documents, at a coarser grid and in 32 colours
 .PHONY: doc-images
-doc-images: $(TOP_DIR)/12_route.odb $(TILE_DIR)/12_route.odb $(TOP_DIR)/9_place.odb
+doc-images: $(TOP_DIR)/13_eco.odb $(TILE_DIR)/13_eco.odb $(TOP_DIR)/9_place.odb
 	DEF=$(TOP_DIR)/9_place.def VIEWS="$(TILE_DIR)/views/rtu_tile.lef" RESOLUTION=0.4 IMAGE=$(TOP_DIR)/doc_placed.png \
 	  $(VIEW_RUN) flow/picture.tcl > $(TOP_DIR)/doc_images.log 2>&1
-	DEF=$(TOP_DIR)/12_route.def VIEWS="$(TILE_DIR)/views/rtu_tile.lef" RESOLUTION=0.4 IMAGE=$(TOP_DIR)/doc_routed.png \
+	DEF=$(TOP_DIR)/13_eco.def VIEWS="$(TILE_DIR)/views/rtu_tile.lef" RESOLUTION=0.4 IMAGE=$(TOP_DIR)/doc_routed.png \
 	  $(VIEW_RUN) flow/picture.tcl >> $(TOP_DIR)/doc_images.log 2>&1
-	DEF=$(TILE_DIR)/12_route.def VIEWS= RESOLUTION=0.15 IMAGE=$(TILE_DIR)/doc_routed.png \
+	DEF=$(TILE_DIR)/13_eco.def VIEWS= RESOLUTION=0.15 IMAGE=$(TILE_DIR)/doc_routed.png \
 	  $(VIEW_RUN) flow/picture.tcl >> $(TOP_DIR)/doc_images.log 2>&1
 	convert $(TOP_DIR)/doc_placed.png -colors 32 doc/images/rtu_top_placed.png
 	convert $(TOP_DIR)/doc_routed.png -colors 32 doc/images/rtu_top_routed.png

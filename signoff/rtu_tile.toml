@@ -3,7 +3,7 @@ design = "designs/rtu_tile.json"
 
 [files]
 synth = "build/rtu_tile/synth/synth.v"
-def = "build/rtu_tile/12_route.def"
+def = "build/rtu_tile/13_eco.def"
 gds = "build/rtu_tile/rtu_tile.gds"
 
 [[mode]]

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/rtu_top/synth/synth.v"
-def = "build/rtu_top/12_route.def"
+def = "build/rtu_top/13_eco.def"
 gds = "build/rtu_top/rtu_top.gds"
 
 [[mode]]
