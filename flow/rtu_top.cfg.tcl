@@ -68,6 +68,10 @@ set scan_row_band 1.08
 
 # Placement
 set place_density 0.45
+# The operand register belongs at the spine centre, in the gap between banks 1 and 2.
+# Left free, the placer drew most of it west towards the intake, and its farthest bits
+# then crossed 300 um of spine to the east tiles.
+set place_gap_regions {operand u_operand.* u_bank_1.u_ram u_bank_2.u_ram}
 set signal_layers M2-M7
 set clock_layers M4-M7
 
