@@ -29,6 +29,9 @@ set spine [at_mean_arrival clk]
 set operands [get_ports {op_valid op_coord[*] op_matrix[*] op_ray[*] op_err[*]}]
 set_input_delay {*}$spine -max 650 $operands
 set_input_delay {*}$spine -min 23 $operands
+# op_valid opens the first stage's clock gates, whose setup and early clock need more
+# of the period than a register's, so the spine delivers it 40 ps sooner.
+set_input_delay {*}$spine -max 610 [get_ports op_valid]
 
 # Advance and reset, fanned out from the spine's east end (earliest 85 ps, less 10 ps)
 set_input_delay {*}$spine -max 650 [get_ports {advance rst_n}]

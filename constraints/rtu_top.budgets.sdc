@@ -6,3 +6,5 @@
 # The tile counts the 650 ps from its registers' mean clock arrival, which the top's tree
 # matches to the spine's registers, so the bound leaves the clock latency out.
 set_max_delay 650 -ignore_clock_latency -to [get_pins {u_tile_*/op_* u_tile_*/advance u_tile_*/rst_n}]
+# The operand valid bit gets 40 ps less, for the tiles' clock gates.
+set_max_delay 610 -ignore_clock_latency -to [get_pins {u_tile_*/op_valid}]

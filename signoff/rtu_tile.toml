@@ -14,6 +14,15 @@ sdc = ["constraints/rtu_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/rtu_tile.shift.sdc"]
 
+# The operand valid bit opens the first stage's clock gates and gets 40 ps more of the
+# period than the other operands (floorplan document, port budgets).
+[[timing.port]]
+name = ["op_valid"]
+modes = ["func"]
+input_ns = [0.023, 0.610]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 # Operand bundle from the operand register at the spine centre; the minimum is the
 # routed top's earliest arrival at the fast corner less 10 ps (floorplan document)
 [[timing.port]]
