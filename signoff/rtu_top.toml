@@ -14,11 +14,11 @@ sdc = ["constraints/rtu_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/rtu_top.shift.sdc"]
 
-# Scan ports, static in functional mode: the tiles' chains cross the die to the north edge
+# Scan ports, static in functional mode: the tiles' chains cross the die from the north edge
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.200]
 output_ns = [0.0, 0.300]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
