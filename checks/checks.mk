@@ -92,7 +92,9 @@ check-xcheck: $(CHECKS)/cells/asap7_cells.v
 	fi; \
 	exit $$status
 
-# Scan shift through every chain of the tile alone and of the top with its tiles
+# Scan shift through every chain of the tile alone and of the top with its tiles, where a
+# chain can run through a tile and on through the top's flops. The chain table (clock,
+# ports, length, inversion) is left in $(CHECKS)/scan/LEVEL_chains.txt.
 check-scan: $(NETLISTS) $(CHECKS)/cells/asap7_cells.v
 	@mkdir -p $(CHECKS)/scan
 	@status=0; \
@@ -105,6 +107,7 @@ check-scan: $(NETLISTS) $(CHECKS)/cells/asap7_cells.v
 	    $(SIM_RUN) $(SIM_NETLIST) $$netlists $(CHECKS)/scan/$${level}_tb.sv -v $(CHECKS)/cells/asap7_cells.v --top scan_tb \
 	      > $(CHECKS)/scan/$$level.log 2>&1; \
 	    python3 checks/sim_result.py "scan $$level" $(CHECKS)/scan/$$level.log || status=1; \
+	    echo "scan $$level: $$(tail -n 1 $(CHECKS)/scan/$${level}_chains.txt) ($(CHECKS)/scan/$${level}_chains.txt)"; \
 	  else \
 	    cat $(CHECKS)/scan/$${level}_chains.txt; status=1; \
 	  fi; \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan chains of a netlist and a shift testbench: scan_chains.py NETLIST [TILE_NETLIST] TESTBENCH"""
+"""Scan chains of a netlist, their table and a shift testbench: scan_chains.py NETLIST [TILE_NETLIST] TESTBENCH"""
 import random
 import re
 import sys
@@ -9,8 +9,11 @@ import netlist
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7")
 INVERTER = re.compile(r"^INVx\w*_ASAP7")
+CLOCK_GATE = re.compile(r"^ICGx\w*_ASAP7")
 CHECKED_BITS = 64
 MAX_DEPTH = 32
+# The chains of one clock share its flops evenly; more than this off their mean fails.
+BALANCE = 0.05
 
 
 class Chains:
@@ -37,6 +40,24 @@ class Chains:
             match = re.match(r"^scan_out\[(\d+)\]$", left)
             if match:
                 self.outputs[find(right)] = int(match.group(1))
+        self.clock_drivers = {}
+        for master, name, pins in design.instances:
+            if (BUFFER.match(master) or INVERTER.match(master)) and "Y" in pins:
+                self.clock_drivers[find(pins["Y"])] = pins.get("A")
+            elif CLOCK_GATE.match(master) and "GCLK" in pins:
+                self.clock_drivers[find(pins["GCLK"])] = pins.get("CLK")
+        self.ports = set(design.ports)
+
+    def clock(self, net):
+        """The input port that a clock net comes from, through buffers and clock gates."""
+        for _ in range(MAX_DEPTH * 4):
+            net = self.find(net)
+            if net in self.ports:
+                return net
+            if net not in self.clock_drivers or self.clock_drivers[net] is None:
+                return None
+            net = self.clock_drivers[net]
+        return None
 
     def stages(self, net):
         """The chain stages that a net reaches through buffers and inverters, with their inversions."""
@@ -63,36 +84,52 @@ class Chains:
             frontier = further
         return found
 
+    def describe(self, kind, where):
+        if kind == "flop":
+            return f"flop {self.design.instances[where][1]}"
+        if kind == "tile":
+            return f"{self.design.instances[where[0]][1]}/scan_in[{where[1]}]"
+        return f"scan_out[{where}]"
+
     def trace(self, chain):
-        """Length and inversions of scan_in[chain] to scan_out[chain]; SDFH has only QN, so every flop inverts."""
+        """scan_in[chain] to scan_out[chain]: its length, inversions, clocks and the tile chains on the way.
+
+        SDFH has only QN, so every flop inverts.
+        """
         net = f"scan_in[{chain}]"
-        length = inversions = 0
+        result = {"length": 0, "inversions": 0, "clocks": set(), "tiles": [], "flops": 0}
         seen = set()
         while True:
             found = self.stages(net)
             kinds = {(kind, str(where)) for kind, where, _ in found}
             if len(kinds) != 1:
-                where = ", ".join(sorted(f"{kind} {where}" for kind, where in kinds)) or "nothing"
-                raise ValueError(f"chain {chain} after {length} flops reaches {where}")
+                where = ", ".join(sorted({self.describe(kind, where) for kind, where, _ in found})) or "nothing"
+                raise ValueError(f"chain {chain} after {result['length']} flops reaches {where}")
             kind, where, extra = found[0]
-            inversions += extra
+            result["inversions"] += extra
             if kind == "port":
                 if where != chain:
                     raise ValueError(f"chain {chain} ends at scan_out[{where}]")
-                return length, inversions % 2
+                result["inversions"] %= 2
+                return result
             if where in seen:
                 raise ValueError(f"chain {chain} loops")
             seen.add(where)
+            pins = self.design.instances[where if kind == "flop" else where[0]][2]
             if kind == "flop":
-                length += 1
-                inversions += 1
-                net = self.design.instances[where][2]["QN"]
+                result["length"] += 1
+                result["flops"] += 1
+                result["inversions"] += 1
+                result["clocks"].add(self.clock(pins["CLK"]))
+                net = pins["QN"]
             else:
                 index, tile_chain = where
-                tile_length, tile_inversions = self.tile_chains[tile_chain]
-                length += tile_length
-                inversions += tile_inversions
-                net = self.design.instances[index][2][f"scan_out[{tile_chain}]"]
+                inner = self.tile_chains[tile_chain]
+                result["length"] += inner["length"]
+                result["inversions"] += inner["inversions"]
+                result["clocks"] |= {self.clock(pins[clock]) if clock in pins else None for clock in inner["clocks"]}
+                result["tiles"].append((self.design.instances[index][1], tile_chain, inner["length"]))
+                net = pins[f"scan_out[{tile_chain}]"]
 
 
 def chain_count(design):
@@ -189,15 +226,40 @@ def main():
             tile_name = tile.name
             inner = Chains(tile)
             tile_chains = {chain: inner.trace(chain) for chain in range(chain_count(tile))}
+            for result in tile_chains.values():
+                if None in result["clocks"]:
+                    raise ValueError(f"a chain of {tile.name} has a flop whose clock reaches no port")
         outer = Chains(design, tile_chains, tile_name)
         chains = [outer.trace(chain) for chain in range(chain_count(design))]
     except (ValueError, KeyError) as error:
         print(f"scan {design.name}: FAIL, {error}")
         sys.exit(1)
 
-    for chain, (length, parity) in enumerate(chains):
-        print(f"chain {chain}: {length} flops, {'inverting' if parity else 'not inverting'}")
-    testbench(design, chains, sys.argv[-1])
+    failures = []
+    for chain, result in enumerate(chains):
+        if len(result["clocks"]) != 1 or None in result["clocks"]:
+            failures.append(f"chain {chain} is clocked by {', '.join(sorted(map(str, result['clocks'])))}")
+    for clock in sorted({clock for result in chains for clock in result["clocks"] if clock}):
+        lengths = [result["length"] for result in chains if result["clocks"] == {clock}]
+        mean = sum(lengths) / len(lengths)
+        for chain, result in enumerate(chains):
+            if result["clocks"] == {clock} and abs(result["length"] - mean) > BALANCE * mean:
+                failures.append(f"chain {chain} has {result['length']} flops, more than {BALANCE:.0%} "
+                                f"off the mean of {mean:.1f} on {clock}")
+
+    print(f"{'chain':>5}  {'clock':<6} {'ports':<26} {'through':<24} {'top flops':>9} {'length':>6}  parity")
+    for chain, result in enumerate(chains):
+        through = ", ".join(f"{name} chain {index} ({length})" for name, index, length in result["tiles"]) or "-"
+        print(f"{chain:>5}  {'/'.join(sorted(map(str, result['clocks']))):<6} "
+              f"{f'scan_in[{chain}] > scan_out[{chain}]':<26} {through:<24} {result['flops']:>9} "
+              f"{result['length']:>6}  {'inverting' if result['inversions'] else 'not inverting'}")
+    longest = max(result["length"] for result in chains)
+    print(f"longest chain: {longest} flops, so {longest} shift cycles load a pattern")
+    if failures:
+        for failure in failures:
+            print(f"scan {design.name}: FAIL, {failure}")
+        sys.exit(1)
+    testbench(design, [(result["length"], result["inversions"]) for result in chains], sys.argv[-1])
 
 
 if __name__ == "__main__":

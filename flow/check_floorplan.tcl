@@ -175,8 +175,9 @@ if {$::env(LEVEL) eq "rtu_tile"} {
   }
 }
 
-# Scan: every flop but the synchronizers' is a scan flop on exactly one chain from its
-# scan_in port to its scan_out port; no chain mixes clocks or ends on a synchronizer.
+# Scan: every flop but the synchronizers' is a scan flop on exactly one chain, which runs
+# from a scan_in port or a tile's scan_out pin to a scan_out port; no chain mixes clocks
+# or ends on a synchronizer.
 # The next flop's SI on a net, looking through the buffers and inverters that repair put on the chain
 proc next_on_chain {net} {
   set nets [list $net]
@@ -214,6 +215,24 @@ proc reaches_port {net port} {
   return 0
 }
 
+# The port that a net reaches through buffers and inverters
+proc port_reached {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] { return [$bterm getName] }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+          lappend further [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $further
+  }
+  return ""
+}
 proc clock_port {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -232,39 +251,67 @@ proc clock_port {inst} {
   }
   return ""
 }
-set on_chain {}
+# Segments start at a tile's scan_out pin and end at whichever port they reach.
+set starts {}
 foreach {clock pairs} $scan_chains {
   foreach pair $pairs {
     lassign $pair in_port out_port
-    set net [[$block findBTerm $in_port] getNet]
-    set length 0
-    set last ""
-    while {1} {
-      set next [next_on_chain $net]
-      if {$next eq ""} break
-      if {[dict exists $on_chain [$next getName]]} {
-        fail chains "[$next getName] is on two chains"
-        break
-      }
-      dict set on_chain [$next getName] $in_port
-      set domain [clock_port $next]
-      if {$domain ne $clock} {
-        fail chains "$in_port holds [$next getName], clocked from '$domain' and not $clock"
-      }
-      incr length
-      set last $next
-      set net [[$next findITerm QN] getNet]
-    }
-    if {![reaches_port $net $out_port]} {
-      fail chains "$in_port does not reach $out_port"
-    }
-    foreach pattern $scan_keep_plain {
-      if {$last ne "" && [string match $pattern [$last getName]]} {
-        fail chains "$in_port ends on the synchronizer [$last getName]"
-      }
-    }
-    puts "chain: $in_port to $out_port on $clock, $length flops"
+    lappend starts [list $clock $in_port [[$block findBTerm $in_port] getNet] $out_port]
   }
+  if {[info exists scan_segments] && [lindex $scan_segments 0] eq $clock} {
+    lassign $scan_segments - tile_master tile_lengths
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $tile_master} continue
+      for {set index 0} {$index < [llength $tile_lengths]} {incr index} {
+        set iterm [$inst findITerm "scan_out\[$index\]"]
+        if {[$iterm getNet] eq "NULL"} {
+          fail chains "[$inst getName]/scan_out\[$index\] is open"
+          continue
+        }
+        lappend starts [list $clock "[$inst getName]/scan_out\[$index\]" [$iterm getNet] ""]
+      }
+    }
+  }
+}
+set on_chain {}
+set ports_reached {}
+foreach start $starts {
+  lassign $start clock in_port net out_port
+  set length 0
+  set last ""
+  while {1} {
+    set next [next_on_chain $net]
+    if {$next eq ""} break
+    if {[dict exists $on_chain [$next getName]]} {
+      fail chains "[$next getName] is on two chains"
+      break
+    }
+    dict set on_chain [$next getName] $in_port
+    set domain [clock_port $next]
+    if {$domain ne $clock} {
+      fail chains "$in_port holds [$next getName], clocked from '$domain' and not $clock"
+    }
+    incr length
+    set last $next
+    set net [[$next findITerm QN] getNet]
+  }
+  if {$out_port eq ""} {
+    set out_port [port_reached $net]
+    if {![string match scan_out* $out_port]} {
+      fail chains "$in_port reaches no scan output"
+    } elseif {[dict exists $ports_reached $out_port]} {
+      fail chains "$in_port and [dict get $ports_reached $out_port] both reach $out_port"
+    }
+    dict set ports_reached $out_port $in_port
+  } elseif {![reaches_port $net $out_port]} {
+    fail chains "$in_port does not reach $out_port"
+  }
+  foreach pattern $scan_keep_plain {
+    if {$last ne "" && [string match $pattern [$last getName]]} {
+      fail chains "$in_port ends on the synchronizer [$last getName]"
+    }
+  }
+  puts "chain: $in_port to $out_port on $clock, $length flops"
 }
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

@@ -58,7 +58,10 @@ set bump_offset 25.0
 set bump_pad 16.0
 set bump_points_per_strap 3
 
-# Scan: three clk chains and one pclk chain of the top's own flops; the tiles bring the rest.
+# Scan: the top's clk flops go into segments behind the tiles' 32 chains and into three
+# chains of their own, so that all 35 clk chains are about equally long; pclk keeps one
+# chain. The tile's chain lengths are those of its own stitch and must follow it.
+set scan_segments {clk rtu_tile {543 543 543 544}}
 set scan_chains {
   clk {{scan_in[32] scan_out[32]} {scan_in[33] scan_out[33]} {scan_in[34] scan_out[34]}}
   pclk {{scan_in[35] scan_out[35]}}

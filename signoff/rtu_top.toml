@@ -81,9 +81,9 @@ model = ["sim/fakeram7_64x256.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_in[35]", "scan_out[32]", "scan_out[33]", "scan_out[34]", "scan_out[35]"]
+ports = ["scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_in[35]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]", "scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[11]", "scan_out[12]", "scan_out[13]", "scan_out[14]", "scan_out[15]", "scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]", "scan_out[20]", "scan_out[21]", "scan_out[22]", "scan_out[23]", "scan_out[24]", "scan_out[25]", "scan_out[26]", "scan_out[27]", "scan_out[28]", "scan_out[29]", "scan_out[30]", "scan_out[31]", "scan_out[32]", "scan_out[33]", "scan_out[34]", "scan_out[35]"]
 stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan and the top's own chains are stitched after placement"
+reason = "scan flops replace the plain ones after the floorplan, and after placement the top's flops are stitched into its own chains and behind each tile chain, between the tile's scan_out pin and its port"
 
 # Peak power is the workload's sustained stream, a hand-off every cycle, so power and
 # IR take that window of the run. Bump feed points from flow/ir_top.tcl
