@@ -190,6 +190,7 @@ ci-flow: check-rtu_tile
 # run on the same DEF, since its parasitics are the ones handed over.
 HANDOFF_DIR = build/handoff
 HANDOFF_SIGNOFF = build/signoff/rtu_top
+HANDOFF_TILE_SIGNOFF = build/signoff/rtu_tile
 HANDOFF_SPEF_slow = SS
 HANDOFF_SPEF_typical = TT
 HANDOFF_SPEF_fast = FF
@@ -213,13 +214,25 @@ handoff: top-final tile-final
 	cp $(TOP_DIR)/13_eco.odb $(HANDOFF_DIR)/rtu_top.odb && cp $(TOP_DIR)/13_eco.def $(HANDOFF_DIR)/rtu_top.def
 	cp $(TILE_DIR)/rtu_tile.gds $(TILE_VIEWS) $(HANDOFF_DIR)/rtu_tile/
 	cp $(TILE_DIR)/13_eco.odb $(HANDOFF_DIR)/rtu_tile/rtu_tile.odb && cp $(TILE_DIR)/13_eco.def $(HANDOFF_DIR)/rtu_tile/rtu_tile.def
+	@# The tile's netlist and parasitics as its sign-off extracted them from the same layout
+	@cmp -s $(HANDOFF_TILE_SIGNOFF)/layout/final.def $(TILE_DIR)/13_eco.def \
+	  || { echo "handoff: FAIL, sign-off of the tile did not run on $(TILE_DIR)/13_eco.def"; exit 1; }
+	cp $(HANDOFF_TILE_SIGNOFF)/layout/final.v $(HANDOFF_DIR)/rtu_tile/rtu_tile.v
+	cp $(HANDOFF_TILE_SIGNOFF)/parasitics/$(HANDOFF_SPEF_slow).spef $(HANDOFF_DIR)/rtu_tile/rtu_tile_slow.spef
+	cp $(HANDOFF_TILE_SIGNOFF)/parasitics/$(HANDOFF_SPEF_typical).spef $(HANDOFF_DIR)/rtu_tile/rtu_tile_typical.spef
+	cp $(HANDOFF_TILE_SIGNOFF)/parasitics/$(HANDOFF_SPEF_fast).spef $(HANDOFF_DIR)/rtu_tile/rtu_tile_fast.spef
+	cp constraints/rtu_tile.func.sdc constraints/rtu_tile.shift.sdc $(HANDOFF_DIR)/rtu_tile/
+	@test -f build/checks/scan/rtu_top_chains.txt || { echo "handoff: FAIL, no scan chain table (make check-scan)"; exit 1; }
+	mkdir -p $(HANDOFF_DIR)/scan && cp build/checks/scan/rtu_top_chains.txt build/checks/scan/rtu_tile_chains.txt $(HANDOFF_DIR)/scan/
 	@# The BIST runs of sign-off's gate-level simulation on the final netlist
 	ls $(HANDOFF_SIGNOFF)/gatesim/final/run.test=bist*.log > /dev/null || { echo "handoff: FAIL, no BIST run on the final netlist"; exit 1; }
 	mkdir -p $(HANDOFF_DIR)/bist && cp $(HANDOFF_SIGNOFF)/gatesim/final/run.test=bist*.log $(HANDOFF_DIR)/bist/
-	@test -f build/checks/ir/summary.txt || { echo "handoff: FAIL, no IR maps of the tile positions (make check-tile-ir)"; exit 1; }
+	@test -f build/checks/ir/summary.txt || { echo "handoff: FAIL, no IR maps of the tile positions (make check-ir)"; exit 1; }
 	mkdir -p $(HANDOFF_DIR)/ir && cp build/checks/ir/*.png build/checks/ir/summary.txt $(HANDOFF_DIR)/ir/
-	cd $(HANDOFF_DIR) && find . -type f ! -name '*.log' ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR)"
+	@# The file list: size in bytes, SHA-256 and path of every file
+	cd $(HANDOFF_DIR) && find . -type f ! -name '*.log' ! -name MANIFEST | sort | \
+	  while read -r file; do printf '%s  %s  %s\n' "$$(stat -c %s "$$file")" "$$(sha256sum < "$$file" | cut -c1-64)" "$$file"; done > MANIFEST
+	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/MANIFEST) files in $(HANDOFF_DIR), listed in MANIFEST"
 
 # Pictures committed with the documents, at a coarser grid and in 32 colours
 .PHONY: doc-images
