@@ -99,6 +99,12 @@ buffer, under 10 um of wire and the setup time, or clock-to-output and an output
 buffer). The budgets stand in the tile's SDC (``constraints/rtu_tile.func.sdc``) and in
 its sign-off configuration.
 
+``op_valid`` is the exception. It opens the clock gates of the tile's first stage (see
+Clock tree), whose 52 ps setup time and early clock leave it less of the tile's share
+than a register has, and in run 15 the tile missed that path by 0.7 ps at the full
+650 ps. The spine therefore delivers ``op_valid`` by 610 ps, which its single net
+fanned out to eight tiles meets easily, and the top's layout bounds it there.
+
 The tile's timing views carry its real setup times (44 ps), far below its 232 ps
 share, so the top could spend the tile's share without failing a check. The top's
 layout therefore also reads ``constraints/rtu_top.budgets.sdc``, which bounds every
@@ -258,8 +264,15 @@ clock gates, and the four memories. Each tile's view gives the latency of its ow
 than the top's registers, so that the registers of both levels see the clock together:
 the tile pins at about 250 ps and the top's registers at 440 to 480 ps at the slow
 corner. The tree builder would put the memories on the tiles' early branch, so their
-clock pins are left off the clock net while the tree is built and are then joined to the
-nearest leaf buffer that drives registers alone. The builder can leave a BUFx2 on a
+clock pins are left off the clock net while the tree is built. Each then gets a buffer
+of its own at its pin, fed from the tree buffer nearest it whose output switches about
+50 ps before the registers' mean at the fast corner, less the new buffer's own delay.
+We schedule the memories early because their inputs need 50 ps of hold (55 ps with the
+derate of a typical-only view) at each of 264 pins, while their read paths had 161 to
+194 ps of slack at the slow corner against 37 to 127 ps on the address and write data,
+and those had two to four hold buffers on them. The memories now switch 30 to 37 ps
+ahead of the registers' mean, and no hold buffer is left on their inputs
+(``runs/15-hold-at-cause.rst``). The builder can leave a BUFx2 on a
 long branch, and one such buffer put six port registers 49 ps after the mean, beyond
 the 45 ps that sign-off allows, so every BUFx2 of the top's tree becomes a BUFx4 before
 the repairs.
@@ -268,9 +281,16 @@ the repairs.
 ``op_valid`` does in the tile, so that gate too is copied over a grid of 3 by 2 regions
 and taken in LVT before the tree is built. The long latency costs hold at the ports:
 with 5% derates on a 250 ps clock path at the fast corner and a minimum input delay of 0
-at the mean arrival, each input register needs about 40 ps, and each memory input
-50 ps. Hold repair adds about 10,000 buffers, which take the top's own cell area from
-5,900 to 7,700 um2.
+at the mean arrival, which the requirements leave to the neighbours, each input
+register needs about 40 ps. The scan links between the top's own flops need hold
+buffers too, where a chain passes from a gated branch of the tree to a free one (up to
+35 ps of skew in shift mode). Hold repair adds about 7,000 buffers in all, half of them
+on scan links.
+
+The operand register is held by a placement region in the 21.6 um gap between banks 1
+and 2, which is where the port budgets place it. Left free, the placer drew most of it
+west towards the intake, and its farthest bits then missed the tiles' 650 ps by 30 to
+60 ps after routing.
 
 The global route uses 90% of each layer's tracks (the tile uses 75%); at 75% the top's
 buses and hold buffers overflowed by 1,574 tracks over the banks

@@ -1,78 +1,365 @@
 Integration notes
 =================
 
-These notes are for the team that places Aldeyjarfoss-RTU in the ray-tracing core. The
-behaviour at the ports is specified in :doc:`interface`; the layout in :doc:`floorplan`.
+Aldeyjarfoss-RTU (``rtu_top``) is placed once in every ray-tracing core. It is a hard
+block in ASAP7 that takes one instance transform per 909 ps cycle of ``clk``, with its
+own APB slave on ``pclk``. Inside it, eight copies of one hardened tile stand in two
+rows about a spine that holds the control logic and four 64x256 SRAM banks. These notes
+give the chip team what it needs to place, feed, clock and test the block. The
+behaviour at the ports is specified in the interface document, and the layout is
+derived in the floorplan document.
 
-Hand-off views
---------------
+Outline and pins
+----------------
 
-``make handoff`` builds the views that integration takes: the routed database and its
-DEF, the GDS with the tiles merged,
-the top's LEF abstract, its Liberty views at the slow, typical and fast corners, the
-final netlist, the extracted SPEF per corner and the sign-off SDC of each mode. The
-tile's own views are built as well, because the top instantiates the tile eight times,
-and the IR maps of the tile at each of its eight positions come with a table of the
-drops (``ir/summary.txt``), and so do the logs of the BIST runs that sign-off simulated
-on the final netlist (``bist/``). The Liberty views are timed on sign-off's extraction, so
-``make handoff`` needs the top's sign-off run on the same DEF and fails without it.
-Timing figures that rest on the SRAM macro's typical-only view are estimates.
+===============================  ===================================================
+item                             value
+===============================  ===================================================
+die                              317.52 x 275.13 um (87,359 um2, the limits allow
+                                 87,400 um2 at RTL freeze)
+signal layers                    M2 to M7
+supply layers                    M8 and M9, 1.6 um alternating straps over the
+                                 whole die, no signals
+tiles                            ``u_tile_0`` to ``u_tile_3`` in the south row (R0)
+                                 and ``u_tile_4`` to ``u_tile_7`` in the north row
+                                 (MX), west to east
+banks                            ``u_bank_0`` to ``u_bank_3``, halfway up the spine
+===============================  ===================================================
 
-Clocks and resets
------------------
+The origin is the lower left corner. The die is the outline that the limits fixed at
+RTL freeze, and the routed DEF carries it as its ``DIEAREA``. Every pin lies on the
+west, east or north edge, and a pin can move by a track from one build to the next.
 
-===========  ==========  ==============================================================
-signal       value       note
-===========  ==========  ==============================================================
-``clk``      909 ps      enters at the middle of the north edge
-``pclk``     10 ns       asynchronous to ``clk``; must run whenever ``rst_n`` is
-                         released with ``presetn`` high, because the core leaves reset
-                         only after the APB side has seen it
-``rst_n``    active low  asserted asynchronously, released through a synchronizer
-``presetn``  active low  asserted asynchronously, released through a synchronizer
-===========  ==========  ==============================================================
+=====  ======================================  ========  ===============================
+edge   ports                                   layers    position
+=====  ======================================  ========  ===============================
+west   ``lh_*``, ``dsp_*`` (598 pins)          M4, M6    y = 125.6 to 176.2 um, in the
+                                                         spine
+east   ``bt_*`` (266 pins)                     M4, M6    y = 125.9 to 174.4 um, in the
+                                                         spine
+north  ``apb_*`` (81 pins)                     M5, M7    x = 75.0 to 83.7 um, at the
+                                                         mouth of the western channel
+north  ``clk``                                 M7        x = 158.736 um, the middle of
+                                                         the edge
+north  ``pclk``, ``rst_n``, ``presetn``,       M5, M7    x = 233.7 to 242.5 um, at the
+       ``scan_*``, ``test_mode`` (77 pins)               mouth of the eastern channel
+=====  ======================================  ========  ===============================
 
-In scan shift both clocks run at 10 ns, and ``scan_en`` and ``test_mode`` are 1. In
-functional mode both are held at 0.
-
-Port timing
------------
-
-The budgets count from the mean clock arrival at the port registers. Inputs are
-driven by ``BUFx4_ASAP7_75t_L`` and every output sees 5 fF.
-
-=====================  =========  ============  ========================================
-ports                  edge       outside       note
-=====================  =========  ============  ========================================
-``lh_*``               west       410 ps        captured straight into the intake
-``dsp_*``              west       455 ps        captured straight into the dispatch skid
-``bt_*``               east       590 ps        ``bt_valid`` and payload from registers;
-                                                ``bt_ready`` acts on the output stage
-``apb_*``              north      4 ns
-``scan_*``, test       north      4 ns (shift)  static in functional mode
-=====================  =========  ============  ========================================
+The tile's outline is 68.58 x 69.66 um. Its 706 signal pins lie on M3 and M5 on the
+edge that faces the spine (north in R0), and its M7 straps are its supply pins, on
+which the top's M8 lands.
 
 Power
 -----
 
-The package's bumps sit on a 50 um grid over the whole block, anchored 25 um in from
-the lower left corner, VDD where the column and row indices sum to an even number and
-VSS where they sum to an odd one. The package's pad size is not given, so we take a
-16 um pad, and each bump feeds the M9 straps of its net under its pad. A different pad
-size or anchor changes the static drop and must be checked again with the IR scripts in
-``checks/``.
+Bumps
+~~~~~
 
-M8 and M9 carry only the supply mesh, and signals stay on M7 and below. Each SRAM is
-taken as 5 mW for the IR analysis.
+The IR figures rest on an assumed bump plan, since the package's own was not given to
+us. The settings are in the Bumps group of the top's flow settings.
 
-Scan and BIST
--------------
+=========================  ============================================================
+item                       assumed
+=========================  ============================================================
+pitch                      50 um in x and y
+anchor                     first bump 25 um in from the lower left corner, so six
+                           columns (x = 25 to 275 um) and six rows (y = 25 to 275 um)
+nets                       VDD where column plus row index is even, VSS where it is
+                           odd, 18 bumps each
+pad                        16 um square, feeding the M9 straps of its net under it at
+                           three points a strap
+supply                     0.7 V at the typical corner
+=========================  ============================================================
 
-The 36 scan chains are listed in :doc:`spec` (Modes and test): chains 0 to 31 belong
-to the tiles (four per tile, tile ``t`` on bits ``4t`` to ``4t+3``), 32 to 34 are the
-top's ``clk`` chains and 35 its ``pclk`` chain. ASAP7's scan flop has only an inverted
-output, so a chain inverts at every stage and at any inverter the layout placed on it.
+Only the southern half of a top-row pad lies over the die, since that row stands on
+the north edge.
 
-Memory BIST is started over APB (:doc:`interface`, Registers). It closes ``lh_ready``
-and ``dsp_ready``, waits for the work in flight to leave, and destroys the contents of
-every slot.
+Supply current
+~~~~~~~~~~~~~~
+
+Peak power is the workload's sustained stream, a hand-off every cycle, as the
+specification defines it. We take it from the top's sign-off in run 14 (the record of
+run 14, Peak power), which measured 163.7 mW for the whole block, tiles and memories
+included. The current is the power divided by the 0.7 V supply.
+
+=============================  =========  ==============  =======================
+case                           power      supply current  average per VDD bump
+=============================  =========  ==============  =======================
+peak (run 14 sign-off)         163.7 mW   233.9 mA        13.0 mA
+1.25 times peak                204.7 mW   292.4 mA        16.2 mA
+=============================  =========  ==============  =======================
+
+The IR check (the verification document, IR drop at 1.25 times peak power) draws less,
+188.1 mW or 268.8 mA at 1.25 times peak, because it gives each tile its own sign-off
+power and each memory the specification's 5 mW. The package should be planned with the
+table above.
+
+IR drop
+~~~~~~~
+
+The specification allows 3% of static drop per rail at 1.25 times peak power. The
+check solves both levels at that power, so nothing is scaled.
+
+=============================  ================  ================  =================
+figure                         VDD               VSS               source
+=============================  ================  ================  =================
+top, peak (sign-off)           1.840%            1.918%            run 14 sign-off
+tile, peak, fed over its pins  0.190%            0.168%            run 14 sign-off
+top, 1.25 times peak           2.39%             2.28%             ``make check-ir``
+worst tile, 1.25 times peak    1.33%             1.08%             ``make check-ir``
+                               (``u_tile_3``)    (``u_tile_0``)
+=============================  ================  ================  =================
+
+A tile position's figure is the tile's own drop fed at the top's vias plus the top's
+drop at that tile's pins (``u_tile_3``: 0.41% in the tile and 0.92% in the top). The
+hand-off carries the maps of every position and rail and the full table
+(``ir/summary.txt``).
+
+Other bump plans
+~~~~~~~~~~~~~~~~
+
+The drop at a tile or bank grows with its distance to the nearest bump of each net.
+With the assumed anchor the last column stands 42.5 um from the east edge, which is why
+``u_tile_3`` in the south-east corner is the worst position, and the top's worst drop
+at peak is at the memories (13 mV), which are fed through the bank grid. A bump plan
+that adds bumps or enlarges the pads can only lower the drop, so the figures above
+still hold. Fewer bumps, a smaller pad, another pitch or another anchor need a new IR
+run. The pitch, anchor and pad are set in the Bumps group of the top's flow settings,
+the top's IR stage then writes the new feed points
+(``build/rtu_top/reports/power_sources.toml``), and these go into ``[power]`` of the
+top's sign-off configuration before sign-off and ``make check-ir`` are run again.
+
+There is about 0.6 points of margin left on the top at 1.25 times peak. If a new plan
+eats it, the floorplan document (IR budget) names the levers: more M6 straps across
+the banks and a VSS strap at each end of the operand gap.
+
+Clocks
+------
+
+Both clocks enter on M7 at the north edge. ``clk`` enters at the middle of the edge on
+a pin of the layer's least width (0.032 um) and comes down the central channel, and
+``pclk`` comes down the eastern channel. The two clocks are asynchronous, and no path
+needs a phase relation between them.
+
+The insertion delay below is from the clock pin to the mean clock arrival at the top's
+registers, in the top's sign-off in run 14 (``report.json``, figures
+``clock_arrival_*``). The tiles' registers see the clock with the top's, 10.5 ps
+earlier at ``u_tile_0`` (the record of run 14, Results).
+
+=========  ==========  ===============  ===============  ===============
+clock      period      SS, 0.63 V       TT               FF
+=========  ==========  ===============  ===============  ===============
+``clk``    909 ps      462.5 ps         326.2 ps         249.4 ps
+``pclk``   10 ns       290.4 ps         214.8 ps         169.7 ps
+=========  ==========  ===============  ===============  ===============
+
+At the slow corner the top's ``clk`` registers see the edge 450.0 to 496.5 ps after the
+pin. The shift mode uses the same trees, so its figures are the same.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the unit's registers, not from the
+clock pin. A neighbour should therefore be clocked at that moment, which means that the
+chip's tree reaches ``clk`` early by the insertion delay above. The table gives the
+part of the 909 ps cycle that each side may use. The 27 ps setup uncertainty comes out
+of the unit's share. Every minimum is 0, so a neighbour's data must not change before
+the clock edge at the unit's registers, and the unit holds its outputs until after it.
+
+===================  ===================  =========  ==========  ===================
+ports                neighbour            its share  unit share  note
+===================  ===================  =========  ==========  ===================
+``lh_*`` in,         traversal, leaf      410 ps     499 ps      captured straight
+``lh_ready`` out     hand-off                                    into the intake
+``dsp_*`` in,        ray dispatch         455 ps     454 ps      captured straight
+``dsp_ready`` out                                                into the skid
+``bt_*`` out,        box and triangle     590 ps     319 ps      outputs leave from
+``bt_ready`` in      test unit                                   registers, and
+                                                                 ``bt_ready`` opens
+                                                                 the output gate
+``apb_*``            APB master           4 ns       6 ns        on ``pclk``
+``scan_in``          tester, static in    200 ps     709 ps      chains 0 to 34 on
+                     functional mode                             ``clk``, 35 on
+``scan_out``                              300 ps     609 ps      ``pclk`` at 4 ns
+every port, shift    tester               4 ns       6 ns        10 ns shift clock
+===================  ===================  =========  ==========  ===================
+
+The budgets were timed with a ``BUFx4_ASAP7_75t_L`` driving every input and 5 fF on
+every output. A weaker driver or a heavier load must be timed again with the hand-off
+Liberty views. Both resets are bounded by one period of their own clock from the pin
+and have no hold check.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a two-flop
+synchronizer in their own domain. The registers reset at edges of their own clock,
+because the kit's scan flops have no asynchronous reset, so each clock must run while
+its reset is low. The interface document gives the full behaviour under Resets and
+under Registers (Resets and registers). The usual power-up sequence is this:
+
+====  ==============================  ===============================================
+step  action                          result
+====  ==============================  ===============================================
+1     start ``clk`` and ``pclk``,     ``lh_ready``, ``dsp_ready`` and ``bt_valid``
+      hold ``rst_n`` and ``presetn``  low from the first ``clk`` edge
+      low
+2     release ``presetn``             the APB side leaves reset at the second
+                                      ``pclk`` edge and answers from the next cycle
+3     release ``rst_n``               the core leaves reset once its synchronizer
+                                      releases and the APB side has confirmed the
+                                      reset, and ``STATUS`` (0x008) reads 0x00000002
+4     dispatch every slot             slot contents are defined again
+====  ==============================  ===============================================
+
+A core reset alone (``rst_n``) drops all work in flight, clears the scoreboard and the
+event counters, and ends a running BIST as aborted. The APB registers and a finished
+snapshot stay. ``pclk`` must run whenever ``rst_n`` is released while ``presetn`` is
+high, because the core waits for the APB side's confirmation, three to four ``pclk``
+cycles after the reset began, and would otherwise stay in reset. While ``presetn`` is
+low, the core leaves reset four ``clk`` edges after ``rst_n`` rises. A core reset much
+shorter than a ``pclk`` cycle still works (the interface document, Short core resets).
+
+An APB reset alone (``presetn``) returns the registers to their reset values and drops
+an access in progress. Traffic and the counters go on, and a running BIST finishes with
+the ports closed but is not reported.
+
+Scan
+----
+
+Every flop but the synchronizers' is a scan flop, on 36 chains with ports on the north
+edge. Chains 0 to 31 pass through the tiles (tile ``t`` on chains ``4t`` to ``4t+3``),
+32 to 34 hold the top's ``clk`` registers and 35 its ``pclk`` registers, so no chain
+needs a lockup latch. The kit's scan flop has only an inverted output, so a chain
+inverts at every flop and at any inverter on it.
+
+In shift mode ``scan_en`` and ``test_mode`` are held at 1, both clocks run at 10 ns, and
+every port has 4 ns of the period outside the block (the shift SDC). The scan check
+holds both resets high while it shifts. In functional mode ``scan_en`` and
+``test_mode`` must be held at 0.
+
+Scan chains
+~~~~~~~~~~~
+
+Chain ``4t+j`` begins with chain ``j`` of tile ``t`` and continues through a segment of
+the top's ``clk`` flops to ``scan_out[4t+j]``. Chains 32 to 34 hold the rest of the
+top's ``clk`` flops, and chain 35 holds its ``pclk`` flops. ASAP7's scan flop has only an
+inverted output, so a chain inverts at every stage.
+
+==========  ========  ============  ============  ============
+chains      clock     tile flops    top flops     length
+==========  ========  ============  ============  ============
+0 to 31     ``clk``   543 or 544    136 to 138    680 or 681
+32 to 34    ``clk``   none          681           681
+35          ``pclk``  none          212           212
+==========  ========  ============  ============  ============
+
+The longest chain sets the shift cycles of every pattern load, and the unload of one
+pattern overlaps the load of the next. A load takes 681 shift cycles, or 6.81 us at the
+10 ns shift clock. The segments are sized so that the 23,814 ``clk`` flops of the eight
+tiles and the top are shared evenly over the 35 ``clk`` chains, a flop left over going
+to the top's own chains first. The chains are stitched after global placement. The four
+segments of a tile take the top flops that lie nearest its ``scan_out`` pins and along
+the way from there to the scan ports on the north edge, and each segment runs in a lane
+from the pins towards the ports, so the scan wires stay short.
+
+A segment follows the tile's chain rather than leading it, so each join is launched
+inside the tile. The tile's own tree and output path put about 170 ps between its clock
+pin and ``scan_out`` at the fast corner, which outlasts the later clock of the top flop
+that captures, so no join needs a lockup latch. The tile's chain lengths are a setting
+of the top's flow (``scan_segments``), so a change to the tile's flops must be carried
+there. ``make check-scan`` traces every chain on the final netlists, fails when a
+``clk`` chain is more than 5% off the mean or mixes clocks, and shifts 64 bits through
+each chain; it writes the chain table (chain, clock, ports, length, polarity) to
+``build/checks/scan/rtu_top_chains.txt``, which the hand-off carries.
+
+Memory BIST
+-----------
+
+The BIST runs March C- over all four banks with a solid and a checkerboard background.
+It is started and read over APB (the interface document, Registers):
+
+====  ==================================  ==============================================
+step  access                              expected
+====  ==================================  ==============================================
+1     read ``STATUS`` (0x008)             ``BIST_IDLE`` (bit 1) is 1 and ``CORE_RESET``
+                                          (bit 0) is 0
+2     write 0x00000001 to ``CONTROL``     no ``apb_pslverr``, which would mean the start
+      (0x004)                             was refused
+3     poll ``STATUS``                     ``BIST_DRAINING`` (bit 2), then
+                                          ``BIST_RUNNING`` (bit 3), then ``BIST_DONE``
+                                          (bit 4) or ``BIST_ABORTED`` (bit 5)
+4     with ``BIST_DONE`` at 1, take       bit ``8+b`` is 1 when bank ``b`` returned a
+      ``BIST_FAIL`` (bits 11:8)           wrong word, and all four at 0 is a pass
+5     dispatch every slot                 the run destroys the bank contents
+====  ==================================  ==============================================
+
+A start closes ``lh_ready`` and ``dsp_ready``, lets the work in flight leave, and then
+takes the banks. From idle the ports stay closed for 1,286 ``clk`` cycles (1.17 us), as
+the bench measured in the top's sign-off in run 14 (figure ``bench_bist_cycles``).
+``BIST_DONE`` reads 1 from the seventh ``pclk`` edge after the run ends. With traffic
+the draining adds the time that the work in flight needs, and a low ``bt_ready`` holds
+the run in ``BIST_DRAINING``.
+
+A failure names only the bank, not the word or the bit. ``BIST_ABORTED`` at 1 means a
+core reset ended the run, and ``BIST_FAIL`` then means nothing. A core reset within
+about 40 ns after the end of a run can make a finished run read as aborted.
+
+Memory views
+------------
+
+The SRAM macro has a typical timing and power view only. Sign-off therefore gives it
+twice the derate of the standard cells (0.90 early, 1.10 late on delays and checks) at
+every corner, and the hand-off Liberty views carry the same estimate on paths through
+the banks. In run 14 the banks' read paths kept 161 to 194 ps of setup slack at the
+slow corner. For IR drop each macro is taken as 5 mW (6.25 mW at 1.25 times peak),
+which is more than the 3.3 mW that its typical view gives on the sustained stream.
+
+Hand-off
+--------
+
+``make handoff`` writes the views to ``build/handoff``. It runs only when the top's
+sign-off read the same routed DEF, because the Liberty views are timed on sign-off's
+extraction, and it also requires the BIST runs on the final netlist and the IR check's
+results.
+
+===========================================  ===========================================
+file                                         contents
+===========================================  ===========================================
+``rtu_top.odb``, ``.def``, ``.gds``          routed database, DEF and GDS (tiles merged)
+``rtu_top.lef``, ``rtu_top.v``               abstract and final netlist
+``rtu_top_<corner>.lib``, ``.spef``          functional timing model and parasitics at
+                                             the slow, typical and fast corners
+``rtu_top.func.sdc``, ``rtu_top.shift.sdc``  sign-off constraints of both modes
+``rtu_tile/``                                the tile's database, DEF, GDS, LEF,
+                                             Liberty views and power estimate
+``bist/``, ``ir/``                           BIST runs on the final netlist (passing and
+                                             with a fault in bank 2), IR maps and table
+``SHA256SUMS``                               checksums of the files above
+===========================================  ===========================================
+
+The SDCs take the mean clock arrival from a helper of the sign-off command
+(``at_mean_arrival``). Outside that environment the budgets must be given against the
+same reference, for example with ``-reference_pin`` on one register, as the
+effective SDC of each sign-off timing run shows.
+
+Open items
+----------
+
+- The memories have typical views only, so paths through them and their power are
+  estimates (see Memory views).
+- The top's scan chains are not balanced against the tiles' (see Scan chains), since
+  the 36 scan ports are fixed and the top's own flops share four of them.
+- Sign-off's DRC judges a sample of windows (180 of the top's 896, 36 of the tile's
+  49). Two more draws of the top and one of the tile passed in run 14.
+- Flat hold at the fast corner is 3.2 ps, about 5 ps less than at either level alone.
+- Fed only at the top's vias, the tile drops 0.396% on VSS at peak, just inside its
+  0.4% share.
+- Two tile mutants survive, and both are shown to be equivalent (the verification
+  document, Mutants). The tile's equivalence rests on random simulation for 47 of its
+  6,526 compare points.
+- The locked limits give 52,000 cells for the tile and 28,000 for the top, twice the
+  plan. Nothing fails on it.
+- The bump plan is assumed (see Bumps), and the IR figures hold only for it.
+- Scan capture and ATPG coverage, shift timing across the levels, dynamic IR drop and
+  electromigration were not checked (the verification document, What is not checked).

@@ -205,8 +205,10 @@ In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both are
 both clocks run at 10 ns. Full scan replaces every flop but the synchronizers' with a
 scan flop after the floorplan, and the chains are stitched by placement. No chain mixes
 ``clk`` and ``pclk`` registers, so no lockup latch is needed. Each tile brings four
-chains to ports on its spine edge. The top adds three ``clk`` chains and one ``pclk``
-chain, so ``scan_in`` and ``scan_out`` have 36 bits. Clock gates take ``scan_en`` on
+chains to ports on its spine edge, and the top carries each of them on through a segment
+of its own ``clk`` flops. The top adds three ``clk`` chains and one ``pclk`` chain, so
+``scan_in`` and ``scan_out`` have 36 bits, and the 35 ``clk`` chains are of equal length
+within one flop (integration notes, Scan chains). Clock gates take ``scan_en`` on
 their test enable.
 
 Memory BIST writes and checks March C- with solid and checkerboard words in every bank.
