@@ -19,6 +19,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 # Setup repair can take out a buffer that stood between a port and logic.
+set port_buffer_registers 1
 source flow/port_buffers.tcl
 detailed_placement
 check_placement

@@ -14,12 +14,24 @@ proc meets_logic {net skip} {
   return 0
 }
 
+proc has_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set port_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set name [$bterm getName]
   if {$net eq "NULL" || $name in $port_buffer_skip || [$bterm getSigType] in {POWER GROUND}} continue
-  if {![meets_logic $net NULL]} continue
+  # Once the repairs are done, an input that reaches a register with no buffer on the
+  # way gets one too: the minimum input delays leave some inputs without hold buffers.
+  set bare_input [expr {[info exists ::port_buffer_registers] && [$bterm getIoType] eq "INPUT" && ![has_buffer $net]}]
+  if {![meets_logic $net NULL] && !$bare_input} continue
   if {[$bterm getIoType] eq "INPUT"} {
     set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
       -buffer_name port_buffer -net_name port_net]
