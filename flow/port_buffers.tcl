@@ -14,13 +14,17 @@ proc meets_logic {net skip} {
   return 0
 }
 
-proc has_buffer {net} {
+# An input net with loads, none of them a buffer
+proc bare {net} {
+  set loads 0
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
+    if {[$iterm isOutputSignal]} continue
+    incr loads
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
     }
   }
-  return 0
+  expr {$loads > 0}
 }
 
 set port_buffers {}
@@ -30,7 +34,7 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || $name in $port_buffer_skip || [$bterm getSigType] in {POWER GROUND}} continue
   # Once the repairs are done, an input that reaches a register with no buffer on the
   # way gets one too: the minimum input delays leave some inputs without hold buffers.
-  set bare_input [expr {[info exists ::port_buffer_registers] && [$bterm getIoType] eq "INPUT" && ![has_buffer $net]}]
+  set bare_input [expr {[info exists ::port_buffer_registers] && [$bterm getIoType] eq "INPUT" && [bare $net]}]
   if {![meets_logic $net NULL] && !$bare_input} continue
   if {[$bterm getIoType] eq "INPUT"} {
     set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
