@@ -48,8 +48,10 @@ ci: model-test
 
 # Every level to GDS, then sign-off of the tile, then of the top, then the own checks and
 # the hand-off views
+# A release run: nothing may be open, and the figures must match runs/signoff.csv.
+SIGNOFF_BARS ?= --release
 signoff: tile-final top-final
-	signoff run signoff/rtu_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/rtu_tile
-	signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/rtu_top
+	signoff run signoff/rtu_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out build/signoff/rtu_tile
+	signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out build/signoff/rtu_top
 	$(MAKE) -k checks
 	$(MAKE) handoff
