@@ -25,11 +25,14 @@ proc limit_misses {} {
 }
 
 # What sign-off fails: a negative slack or a broken limit
+# Setup below eco_setup_margin counts as failing: sign-off's extraction can read a few
+# ps worse than the flow's.
 proc failures {slacks misses} {
   set failing {}
+  set margin [expr {[info exists ::eco_setup_margin] ? $::eco_setup_margin : 0}]
   dict for {scene slack} $slacks {
     foreach check {setup hold} {
-      if {[dict get $slack $check] < 0} {
+      if {[dict get $slack $check] < ($check eq "setup" ? $margin : 0)} {
         lappend failing "$check at $scene"
       }
     }
@@ -195,7 +198,7 @@ for {set round 1} {$round <= 2 && [llength $failing] > 0} {incr round} {
   if {[tcl::mathop::+ {*}[dict values $misses_after]] > 0} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   }
-  repair_timing -setup -setup_margin $route_setup_margin
+  repair_timing -setup -setup_margin [expr {$route_setup_margin + ([info exists eco_setup_margin] ? $eco_setup_margin : 0)}]
   repair_timing -hold -hold_margin $hold_margin
 
   # Only new, resized and moved cells may move: the rest is locked for the legaliser.

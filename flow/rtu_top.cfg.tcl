@@ -108,6 +108,11 @@ set tree_buffer_upsize {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set hold_margin 10
 set tree_setup_margin 5
 
+# Post-route repair
+# In run 15 the repair stopped at +1.0 ps by the flow's extraction, and sign-off read
+# the same paths 2.7 ps short.
+set eco_setup_margin 5
+
 # Routing
 # The top's buses and hold buffers need more of the tracks than the tile: at 0.25 the
 # global route after the tree overflowed by 1,574 tracks, at 0.10 by 24.
