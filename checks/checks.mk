@@ -66,7 +66,7 @@ check-clock-tree:
 	  def=$$( [ $$level = rtu_tile ] && echo $(TILE_DEF) || echo $(TOP_DEF) ); \
 	  signoff=$$( [ $$level = rtu_tile ] && echo $(TILE_SIGNOFF) || echo $(TOP_SIGNOFF) ); \
 	  if [ ! -f "$$def" ]; then echo "clock tree $$level: FAIL, missing: $$def"; status=1; continue; fi; \
-	  spef=$$signoff/parasitics/SS.spef; cmp -s $$signoff/layout/final.def $$def && [ -f $$spef ] || spef=none; \
+	  spef=$$signoff/parasitics/SS.spef; $(SAME_DEF) $$signoff/layout/final.def $$def && [ -f $$spef ] || spef=none; \
 	  LEVEL=$$level DEF=$$def SPEF=$$spef VIEWS=$(TILE_LEF) OUT=$(CHECKS)/clock \
 	  CHECK_THREADS=$(CHECK_THREADS) $(VIEW_RUN) checks/clock_tree.tcl > $(CHECKS)/clock/$$level.log 2>&1 || status=1; \
 	  grep -h "^clock tree" $(CHECKS)/clock/$$level.log || { echo "clock tree $$level: FAIL, see $(CHECKS)/clock/$$level.log"; status=1; }; \
@@ -130,8 +130,8 @@ ir_step_failed = { grep -h "$(1): FAIL" $(2) || echo "ir: FAIL, see $(2)"; exit 
 check-ir:
 	$(call need,ir,$(TILE_DEF) $(TOP_DEF) $(TOP_LAYOUT) $(TILE_LEF) $(TILE_INSTANCE_POWER) $(TOP_INSTANCE_POWER) \
 	  $(TOP_SIGNOFF)/ir/VDD.voltage.csv $(TOP_SIGNOFF)/ir/VSS.voltage.csv)
-	@cmp -s $(TILE_SIGNOFF)/layout/final.def $(TILE_DEF) || { echo "ir: FAIL, sign-off of the tile did not run on $(TILE_DEF)"; exit 1; }
-	@cmp -s $(TOP_SIGNOFF)/layout/final.def $(TOP_DEF) || { echo "ir: FAIL, sign-off of the top did not run on $(TOP_DEF)"; exit 1; }
+	@$(SAME_DEF) $(TILE_SIGNOFF)/layout/final.def $(TILE_DEF) || { echo "ir: FAIL, sign-off of the tile did not run on $(TILE_DEF)"; exit 1; }
+	@$(SAME_DEF) $(TOP_SIGNOFF)/layout/final.def $(TOP_DEF) || { echo "ir: FAIL, sign-off of the top did not run on $(TOP_DEF)"; exit 1; }
 	@rm -rf $(IR_OUT) && mkdir -p $(IR_OUT)/top $(IR_OUT)/top_maps $(IR_OUT)/feed $(IR_OUT)/tile
 	@python3 checks/ir_inputs.py signoff/rtu_top.toml $(TOP_INSTANCE_POWER) $(TILE_INSTANCE_POWER) $(IR_OUT)/inputs \
 	  > $(IR_OUT)/inputs.log || { cat $(IR_OUT)/inputs.log; exit 1; }

@@ -6,6 +6,8 @@
 include tools/tools.mk
 
 STAMP = python3 flow/stamp.py
+# Sign-off writes its own copy of a DEF; this compares the layouts.
+SAME_DEF = python3 flow/same_def.py
 TILE_DIR = build/rtu_tile
 TOP_DIR = build/rtu_top
 
@@ -197,7 +199,7 @@ HANDOFF_SPEF_fast = FF
 
 .PHONY: handoff
 handoff: top-final tile-final
-	@cmp -s $(HANDOFF_SIGNOFF)/layout/final.def $(TOP_DIR)/13_eco.def \
+	@$(SAME_DEF) $(HANDOFF_SIGNOFF)/layout/final.def $(TOP_DIR)/13_eco.def \
 	  || { echo "handoff: FAIL, sign-off of the top did not run on $(TOP_DIR)/13_eco.def"; exit 1; }
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/rtu_tile
 	for corner in slow typical fast; do \
@@ -215,7 +217,7 @@ handoff: top-final tile-final
 	cp $(TILE_DIR)/rtu_tile.gds $(TILE_VIEWS) $(HANDOFF_DIR)/rtu_tile/
 	cp $(TILE_DIR)/13_eco.odb $(HANDOFF_DIR)/rtu_tile/rtu_tile.odb && cp $(TILE_DIR)/13_eco.def $(HANDOFF_DIR)/rtu_tile/rtu_tile.def
 	@# The tile's netlist and parasitics as its sign-off extracted them from the same layout
-	@cmp -s $(HANDOFF_TILE_SIGNOFF)/layout/final.def $(TILE_DIR)/13_eco.def \
+	@$(SAME_DEF) $(HANDOFF_TILE_SIGNOFF)/layout/final.def $(TILE_DIR)/13_eco.def \
 	  || { echo "handoff: FAIL, sign-off of the tile did not run on $(TILE_DIR)/13_eco.def"; exit 1; }
 	cp $(HANDOFF_TILE_SIGNOFF)/layout/final.v $(HANDOFF_DIR)/rtu_tile/rtu_tile.v
 	cp $(HANDOFF_TILE_SIGNOFF)/parasitics/$(HANDOFF_SPEF_slow).spef $(HANDOFF_DIR)/rtu_tile/rtu_tile_slow.spef
