@@ -78,8 +78,8 @@ set_output_delay {*}$apb -max 4000 [get_ports {apb_prdata[*] apb_pready apb_pslv
 set_output_delay {*}$apb -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # Scan chain ports, idle in this mode
-# The chains cross the whole die from and to the test ports on the north edge, so
-# these static ports get 200 ps outside.
+# The tiles' chains cross the whole die from the test ports on the north edge, so
+# these static ports get 200 ps outside for the inputs and 300 ps for the outputs.
 # Chains 0 to 34 hold clk registers (the tiles' first), chain 35 the pclk registers.
 set core_scan_in {}
 set core_scan_out {}
@@ -89,7 +89,7 @@ for {set chain 0} {$chain < 35} {incr chain} {
 }
 set_input_delay {*}$core -max 200 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 200 [get_ports $core_scan_out]
+set_output_delay {*}$core -max 300 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$apb -max 4000 [get_ports {scan_in[35]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[35]}]

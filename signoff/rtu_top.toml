@@ -19,7 +19,7 @@ sdc = ["constraints/rtu_top.shift.sdc"]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.200]
-output_ns = [0.0, 0.200]
+output_ns = [0.0, 0.300]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
