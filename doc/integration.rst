@@ -78,21 +78,21 @@ Supply current
 ~~~~~~~~~~~~~~
 
 Peak power is the workload's sustained stream, a hand-off every cycle, as the
-specification defines it. We take it from the top's sign-off in run 14 (the record of
-run 14, Peak power), which measured 163.7 mW for the whole block, tiles and memories
-included. The current is the power divided by the 0.7 V supply.
+specification defines it. We take it from the top's sign-off in run 15, which measured
+162.2 mW for the whole block, tiles and memories included. The current is the
+power divided by the 0.7 V supply.
 
 =============================  =========  ==============  =======================
 case                           power      supply current  average per VDD bump
 =============================  =========  ==============  =======================
-peak (run 14 sign-off)         163.7 mW   233.9 mA        13.0 mA
-1.25 times peak                204.7 mW   292.4 mA        16.2 mA
+peak (run 15 sign-off)         162.2 mW   231.7 mA        12.9 mA
+1.25 times peak                202.8 mW   289.7 mA        16.1 mA
 =============================  =========  ==============  =======================
 
-The IR check (the verification document, IR drop at 1.25 times peak power) draws less,
-188.1 mW or 268.8 mA at 1.25 times peak, because it gives each tile its own sign-off
-power and each memory the specification's 5 mW. The package should be planned with the
-table above.
+The IR check (the verification document, IR drop at 1.25 times peak power) draws
+186.17 mW at 1.25 times peak, because it gives each tile its own sign-off power and each
+memory the specification's 5 mW, where the top's sign-off counts a memory at about
+8.3 mW. The package should be planned with the table above.
 
 IR drop
 ~~~~~~~
@@ -103,10 +103,10 @@ check solves both levels at that power, so nothing is scaled.
 =============================  ================  ================  =================
 figure                         VDD               VSS               source
 =============================  ================  ================  =================
-top, peak (sign-off)           1.840%            1.918%            run 14 sign-off
-tile, peak, fed over its pins  0.190%            0.168%            run 14 sign-off
-top, 1.25 times peak           2.39%             2.28%             ``make check-ir``
-worst tile, 1.25 times peak    1.33%             1.08%             ``make check-ir``
+top, peak (sign-off)           1.980%            1.939%            run 15 sign-off
+tile, peak, fed over its pins  0.165%            0.155%            run 15 sign-off
+top, 1.25 times peak           2.71%             2.00%             ``make check-ir``
+worst tile, 1.25 times peak    1.40%             1.10%             ``make check-ir``
                                (``u_tile_3``)    (``u_tile_0``)
 =============================  ================  ================  =================
 
@@ -129,7 +129,7 @@ the top's IR stage then writes the new feed points
 (``build/rtu_top/reports/power_sources.toml``), and these go into ``[power]`` of the
 top's sign-off configuration before sign-off and ``make check-ir`` are run again.
 
-There is about 0.6 points of margin left on the top at 1.25 times peak. If a new plan
+There are about 0.3 points of margin left on the top at 1.25 times peak. If a new plan
 eats it, the floorplan document (IR budget) names the levers: more M6 straps across
 the banks and a VSS strap at each end of the operand gap.
 
@@ -142,18 +142,17 @@ a pin of the layer's least width (0.032 um) and comes down the central channel, 
 needs a phase relation between them.
 
 The insertion delay below is from the clock pin to the mean clock arrival at the top's
-registers, in the top's sign-off in run 14 (``report.json``, figures
-``clock_arrival_*``). The tiles' registers see the clock with the top's, 10.5 ps
-earlier at ``u_tile_0`` (the record of run 14, Results).
+registers, in the top's sign-off in run 15 (``report.json``, figures
+``clock_arrival_*``). The tiles' registers see the clock with the top's (-9.8 ps from the top's at u_tile_4).
 
 =========  ==========  ===============  ===============  ===============
 clock      period      SS, 0.63 V       TT               FF
 =========  ==========  ===============  ===============  ===============
-``clk``    909 ps      462.5 ps         326.2 ps         249.4 ps
-``pclk``   10 ns       290.4 ps         214.8 ps         169.7 ps
+``clk``    909 ps      429.1 ps         313.0 ps         246.2 ps
+``pclk``   10 ns       272.1 ps         207.5 ps         169.0 ps
 =========  ==========  ===============  ===============  ===============
 
-At the slow corner the top's ``clk`` registers see the edge 450.0 to 496.5 ps after the
+At the slow corner the top's ``clk`` registers see the edge 446.5 to 478.6 ps after the
 pin. The shift mode uses the same trees, so its figures are the same.
 
 Port budgets
@@ -180,7 +179,7 @@ ports                neighbour            its share  unit share  note
 ``apb_*``            APB master           4 ns       6 ns        on ``pclk``
 ``scan_in``          tester, static in    200 ps     709 ps      chains 0 to 34 on
                      functional mode                             ``clk``, 35 on
-``scan_out``                              300 ps     609 ps      ``pclk`` at 4 ns
+``scan_out``                              200 ps     709 ps      ``pclk`` at 4 ns
 every port, shift    tester               4 ns       6 ns        10 ns shift clock
 ===================  ===================  =========  ==========  ===================
 
@@ -228,10 +227,9 @@ Scan
 ----
 
 Every flop but the synchronizers' is a scan flop, on 36 chains with ports on the north
-edge. Chains 0 to 31 pass through the tiles (tile ``t`` on chains ``4t`` to ``4t+3``),
-32 to 34 hold the top's ``clk`` registers and 35 its ``pclk`` registers, so no chain
-needs a lockup latch. The kit's scan flop has only an inverted output, so a chain
-inverts at every flop and at any inverter on it.
+edge. Chains 0 to 31 pass through the tiles (tile ``t`` on chains ``4t`` to ``4t+3``)
+and then through a segment of the top's ``clk`` registers, 32 to 34 hold the rest of
+the top's ``clk`` registers and 35 its ``pclk`` registers. No chain mixes the clocks.
 
 In shift mode ``scan_en`` and ``test_mode`` are held at 1, both clocks run at 10 ns, and
 every port has 4 ns of the period outside the block (the shift SDC). The scan check
@@ -331,11 +329,18 @@ file                                         contents
 ``rtu_top_<corner>.lib``, ``.spef``          functional timing model and parasitics at
                                              the slow, typical and fast corners
 ``rtu_top.func.sdc``, ``rtu_top.shift.sdc``  sign-off constraints of both modes
-``rtu_tile/``                                the tile's database, DEF, GDS, LEF,
-                                             Liberty views and power estimate
-``bist/``, ``ir/``                           BIST runs on the final netlist (passing and
-                                             with a fault in bank 2), IR maps and table
-``SHA256SUMS``                               checksums of the files above
+``rtu_tile/``                                the tile's database, DEF, GDS, LEF, netlist,
+                                             Liberty views, SPEF at each corner, SDCs
+                                             and power estimate
+``bist/``                                    BIST runs on the final netlist (passing and
+                                             with a fault in bank 2)
+``ir/``                                      IR maps at 1.25 times peak power of every
+                                             tile position and rail
+                                             (``u_tile_<n>_<net>.png``), the top's own
+                                             (``top_<net>.png``) and the table
+``scan/``                                    chain tables of both levels (chain, clock,
+                                             ports, length, inversion parity)
+``MANIFEST``                                 size, SHA-256 and path of every file
 ===========================================  ===========================================
 
 The SDCs take the mean clock arrival from a helper of the sign-off command
@@ -348,15 +353,17 @@ Open items
 
 - The memories have typical views only, so paths through them and their power are
   estimates (see Memory views).
-- The top's scan chains are not balanced against the tiles' (see Scan chains), since
-  the 36 scan ports are fixed and the top's own flops share four of them.
 - Sign-off's DRC judges a sample of windows (180 of the top's 896, 36 of the tile's
-  49). Two more draws of the top and one of the tile passed in run 14.
-- Flat hold at the fast corner is 3.2 ps, about 5 ps less than at either level alone.
-- Fed only at the top's vias, the tile drops 0.396% on VSS at peak, just inside its
-  0.4% share.
+  49). Two more draws of the top and one of the tile passed on run 14's layout.
+- The top's setup slack after the post-route repair is 3.7 ps, and its VDD drop at
+  peak is 1.980% of its 2.0% share.
+- About 3,900 of the top's hold buffers sit on scan links between gated and free
+  branches of the clock tree.
+- Flat timing at the slow corner misses by 19.6 ps on ``scan_out[2]`` against its
+  300 ps functional-mode budget, a port that is static in functional mode.
+- Release 1.0 has not been run on this layout.
 - Two tile mutants survive, and both are shown to be equivalent (the verification
-  document, Mutants). The tile's equivalence rests on random simulation for 47 of its
+  document, Mutants). The tile's equivalence rests on random simulation for 48 of its
   6,526 compare points.
 - The locked limits give 52,000 cells for the tile and 28,000 for the top, twice the
   plan. Nothing fails on it.

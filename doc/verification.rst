@@ -104,7 +104,7 @@ opens on every advance
 =======================================  ====================================  ===========================================
 
 The error-tail constant is used only when the sum overflows while P has a zero exponent
-field. P is at least T1 = up16(2^-21 M) and |r| is at most 4M, so R = 2^-24 |r| is at most
+field. P is at least T1 = up16(2^-21 M) and ``|r|`` is at most 4M, so R = 2^-24 ``|r|`` is at most
 P/2, and the sum of at most 1,023 units and R never reaches 2,048. A formal proof would
 have to carry this bound through the whole datapath.
 

@@ -22,7 +22,7 @@ run   what                         stage         WNS ps  TNS ps  hold    overflo
 06    tile budgets on the top      placement     +51.2   0       -4.9    n/a       n/a  5,767
 07    floorplan and SDC checks     checks        n/a     n/a     n/a     n/a       n/a  n/a
 08    tile tree, one gate          clock tree    -28.0   -28.0   +10.2   n/a       n/a  2,644
-08    tile tree, 4 x 3 gate copies clock tree    -8.3    -56.5   +10.0   n/a       n/a  2,628
+08    tile tree, 12 gate copies    clock tree    -8.3    -56.5   +10.0   n/a       n/a  2,628
 09    tile global route            global route  +2.2    0       +7.4    0         n/a  2,649
 09    tile detailed route          route         +5.2    0       +8.8    0         0    2,649
 10    tile sign-off, first         sign-off      +16.3   0       +9.6    n/a       0    2,616
@@ -30,7 +30,7 @@ run   what                         stage         WNS ps  TNS ps  hold    overflo
 11    top tree, first              clock tree    -175.3  -15688  -42.8   n/a       n/a  n/a
 11    top global route at 0.25     global route  -6.3    -21.2   -11.7   1,574     n/a  n/a
 11    top tree, bounds mended      clock tree    -3.4    -7.3    +9.8    n/a       n/a  6,245
-11    top global route at 0.10     global route  -16.7   -30.5   +8.1    24 (free) n/a  7,718
+11    top global route at 0.10     global route  -16.7   -30.5   +8.1    24 free   n/a  7,718
 11    top detailed route           route         +2.1    0       +9.7    0         0    7,718
 12    top sign-off, first          sign-off      n/a     n/a     n/a     n/a       0    n/a
 12    top sign-off                 sign-off      +10.0   0       +8.9    n/a       0    7,618
@@ -39,6 +39,12 @@ run   what                         stage         WNS ps  TNS ps  hold    overflo
 14    tile sign-off, peak power    sign-off      +5.3    0       +8.0    n/a       0    2,628
 14    top sign-off, peak power     sign-off      +18.4   0       +9.0    n/a       0    7,681
 14    flat timing, both levels     checks        +12.5   0       +3.2    n/a       n/a  n/a
+15    tile, input minimums         route         +16.0   0       +11.7   0         0    2,558
+15    tile sign-off                sign-off      +23.7   0       +11.2   n/a       0    2,558
+15    top, before repair           route         -36.4   -490    +9.5    0         0    n/a
+15    top, post-route repair       13_eco        +4.1    0       +12.6   0         0    n/a
+15    top sign-off                 sign-off      +3.7    0       +11.7   n/a       0    7,649
+15    flat timing, both levels     checks        -19.6   -19.6   +8.2    n/a       n/a  n/a
 ====  ===========================  ============  ======  ======  ======  ========  ===  ============
 
 The WNS of run 01 is the synthesis tool's own estimate of the layout. The top's area

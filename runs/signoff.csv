@@ -5,34 +5,34 @@ rtu_tile,bench_latency_cycles,14
 rtu_tile,bench_sustained_end_ns,2971.5
 rtu_tile,bench_sustained_start_ns,517.2
 rtu_tile,bench_transforms_per_cycle,1
-rtu_tile,cell_area_um2,2627.7
+rtu_tile,cell_area_um2,2557.75
 rtu_tile,core_area_um2,4411.62
 rtu_tile,die_area_um2,4777.28
 rtu_tile,excepted_endpoints,0
 rtu_tile,exceptions,4
-rtu_tile,hold_slack_ns,0.00801
+rtu_tile,hold_slack_ns,0.011172
 rtu_tile,period_ns,0.909
-rtu_tile,power_mw,10.6055
-rtu_tile,setup_slack_ns,0.005344
-rtu_tile,synth_cells,15767
+rtu_tile,power_mw,10.1551
+rtu_tile,setup_slack_ns,0.023746
+rtu_tile,synth_cells,15766
 rtu_tile,timed_endpoints,8692
-rtu_tile,wire_length_um,79807.6
+rtu_tile,wire_length_um,76990.7
 rtu_top,bench_bist_cycles,1286
 rtu_top,bench_cycles,3782
 rtu_top,bench_latency_cycles,14
 rtu_top,bench_sustained_end_ns,2971.5
 rtu_top,bench_sustained_start_ns,517.2
 rtu_top,bench_transforms_per_cycle,1
-rtu_top,cell_area_um2,7680.83
+rtu_top,cell_area_um2,7648.93
 rtu_top,core_area_um2,39336.8
 rtu_top,die_area_um2,87359.3
 rtu_top,excepted_endpoints,712
 rtu_top,exceptions,18
-rtu_top,hold_slack_ns,0.008953
+rtu_top,hold_slack_ns,0.011664
 rtu_top,max_delays_ns,10.909
 rtu_top,period_ns,0.909
-rtu_top,power_mw,163.75
-rtu_top,setup_slack_ns,0.018379
-rtu_top,synth_cells,20924
+rtu_top,power_mw,162.213
+rtu_top,setup_slack_ns,0.003699
+rtu_top,synth_cells,20936
 rtu_top,timed_endpoints,39770
-rtu_top,wire_length_um,994754
+rtu_top,wire_length_um,1.09164e+06

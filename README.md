@@ -18,58 +18,71 @@ The routed tile, the placed top and an IR map of each tile row and rail are in
 
 Both levels are signed off: `signoff run` gives **SIGNOFF PASS** for `rtu_tile` and
 for `rtu_top`, in both modes (`func`, `shift`) at the slow, typical and fast corners,
-with nothing pending. The figures below come from commit 553ab7d (layout) and the
-sign-off runs of run 14 (`runs/14-closure.rst`, excerpts in `runs/excerpts/`). The RTL
-is frozen at commit e33213e (see the specification, RTL freeze).
+with nothing pending and the outline goals (`die_area_um2`) met. The figures below come
+from the layout at commit de62d84 and the sign-off runs of run 15
+(`runs/15-hold-at-cause.rst`, excerpts in `runs/excerpts/`). The RTL is frozen at
+commit e33213e (see the specification, RTL freeze). Release 1.0 is not made yet: the
+release run (`make signoff` with the release bars in a fresh clone) has not been run
+on this layout.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 909 ps | tile setup +5.3 ps, hold +8.0 ps; top setup +18.4 ps, hold +9.0 ps | sign-off `slack` |
-| timing across the hierarchy | no negative slack | setup +12.5 ps (SS), hold +3.2 ps (FF), all tiles flat | `checks/flat_timing.tcl` |
+| core clock, SS 0.63 V 100 C | 909 ps | tile setup +23.7 ps, hold +11.2 ps; top setup +3.7 ps, hold +11.7 ps | sign-off `slack` |
+| timing across the hierarchy | no negative slack | **miss**: setup -19.6 ps (SS) on `scan_out[2]`, hold +8.2 ps (FF), all tiles flat | `checks/flat_timing.tcl` |
+| outline | tile 4,780 um2, top 87,400 um2 | 4,777 um2 (68.58 x 69.66 um), 87,359 um2 (317.52 x 275.13 um) | sign-off `goals` |
 | throughput | 1 transform per cycle | 1.0 | bench `workload` |
 | latency, hand-off to output | at most 18 cycles | 14 | bench `workload` |
-| peak power (sustained stream) | none | tile 10.61 mW, top 163.7 mW | sign-off `power` |
-| static IR drop, tile share | 0.4% at peak power | 0.190% VDD, 0.168% VSS (fed over its pins) | sign-off `ir`, tile |
-| static IR drop, top share | 2.0% at peak power | 1.840% VDD, 1.918% VSS | sign-off `ir`, top |
-| IR at 1.25 times peak, solved at that power | 3% per rail | top 2.39% VDD, 2.28% VSS; tile positions 1.33% at worst (`u_tile_3`, VDD: 0.41% tile + 0.92% top) | `checks/ir_summary.py` |
+| peak power (sustained stream) | none | tile 10.16 mW, top 162.2 mW | sign-off `power` |
+| static IR drop, tile share | 0.4% at peak power | 0.165% VDD, 0.155% VSS (fed over its pins) | sign-off `ir`, tile |
+| static IR drop, top share | 2.0% at peak power | 1.980% VDD, 1.939% VSS | sign-off `ir`, top |
+| IR at 1.25 times peak, solved at that power | 3% per rail | top 2.71% VDD, 2.00% VSS; tile positions 1.40% at worst (`u_tile_3`, VDD: 0.52% tile + 0.88% top) | `checks/ir_summary.py` |
 | SLVT share | at most 28% | 0% | `checks/slvt_share.py` |
-| tile utilization | 58% | 60.1% | `checks/floorplan_targets.py` |
+| tile utilization | 58% | 58.5% | `checks/floorplan_targets.py` |
 | channels between tiles | at most 12 um | 10.76 um | `checks/floorplan_targets.py` |
-| clock between tile and top registers | 40 ps | 10.5 ps | `checks/clock_tree.py` |
-| cells, all levels | about 222,000 (plan) | 209,377 (8 x 18,692 + 59,841) | `checks/cell_count.py` |
+| clock between tile and top registers | 40 ps | -9.8 ps from the top's at u_tile_4 | `checks/clock_tree.py` |
+| cells, all levels | about 222,000 (plan) | 207,992 (8 x 17,972 in rtu_tile + 64,216 of rtu_top's own) | `checks/cell_count.py` |
+| hold buffers | none | tile 1,346 (was 2,246), top 6,851 (was 12,273) | `checks/hold_buffers.tcl` |
 | coverage, lines and branches | 90% | 99.6% / 98.0% | sign-off `coverage` |
 | mutants, all and control | 85% and 70% | top 30 of 30, 20 of 20; tile 29 of 30, 19 of 20 | sign-off `mutants` |
-| scan shift, all 36 chains | every bit out at the chain's length | pass on the final netlists | `checks/scan_chains.py` |
+| scan shift, all 36 chains | every bit out at the chain's length | pass on the final netlists; 35 `clk` chains of 680 or 681 flops, so 681 shift cycles a pattern load | `checks/scan_chains.py` |
 | control outputs after reset, four states | never unknown | pass on RTL and netlists | `tb/rtu_xcheck_tb.sv` |
 | DRC and LVS | no rule beyond a stock block's | pass at both levels | sign-off `drc`, `lvs` |
 
 Open and noted:
 
+- Flat timing at the slow corner misses by 19.6 ps on one path, from bank 0's arbiter,
+  the last flop of scan chain 2, to `scan_out[2]` against its 300 ps functional-mode
+  budget. The port is static in functional mode and sign-off of the top passes it; a
+  200 ps budget cleared it but the rebuilt top then missed `bt_ready` by 16 ps after
+  the repair, so the signed-off layout was kept. The check stays in as a miss.
+- Release 1.0 is open: its run in a fresh clone, with `--release` at both levels, is
+  still to be made on this layout and compared with these figures.
+- Thin margins: the top's setup slack is 3.7 ps after the post-route repair, and
+  its VDD drop at peak is 1.980% of its 2.0% share.
 - Sign-off's DRC runs on a sample of windows (180 of the top's 896 and 36 of the tile's
-  49 a run); two more draws of the top and one of the tile passed as well (run 14).
-- `make signoff` in a fresh clone rebuilt both levels and passed sign-off, the own
-  checks and the hand-off in 63 minutes (run 14).
-- The tile fed only at the top's vias drops 0.396% on VSS, just inside its 0.4% share.
-- Flat hold at the fast corner is 3.2 ps, about 5 ps less than at each level alone.
+  49 a run). The extra seed draws of run 14 were not repeated on this layout.
+- About 3,900 of the top's hold buffers sit on scan links where a chain passes between
+  a gated and a free branch of the clock tree (up to 35 ps of skew in shift mode); a
+  stitch that follows the clock gates would remove most of them.
+- Slew and fan-out buffers at the top rose by about 7,000 since run 14, so the cell
+  total fell by only about 1,400 although the hold buffers fell by about 12,700.
 - Two tile mutants survive; both are shown to be equivalent in `doc/verification.rst`
-  (Mutants). Sign-off's equivalence of the tile rests on random simulation for 47 of
+  (Mutants). Sign-off's equivalence of the tile rests on random simulation for 48 of
   6,526 compare points.
 - The memories have typical views only, so their timing and their 5 mW are estimates.
 - The locked limits give `cells` of 52,000 (tile) and 28,000 (top), twice the planned
   26,000 and 14,000. Nothing fails on it.
-- The top's scan chains (212 to 2,144 flops) are not balanced against the tiles' (544),
-  since the 36 scan ports are fixed.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks of every landing, also run by `.ci/run` (about 13 minutes) |
+| `make ci` | the checks of every landing, also run by `.ci/run` (about 14 minutes) |
 | `make model-test` | unit tests of the reference model |
 | `make flow-tile`, `make tile-final` | the tile through placement, then to GDS and its views |
 | `make flow-top`, `make top-final` | the top through placement, then to GDS |
-| `make signoff` | both levels from a clean checkout, sign-off, the own checks, then `make handoff` |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC and IR maps in `build/handoff` |
+| `make signoff` | both levels from a clean checkout, sign-off with the release bars, the own checks, then `make handoff` |
+| `make handoff` | databases, DEF, GDS, LEF, Liberty, netlists, SPEF per corner, SDCs, IR maps, BIST runs, scan tables and a MANIFEST in `build/handoff` |
 | `make doc-images` | the layout pictures in `doc/images` |
 | `make checks` | the own checks beside sign-off (run with `-k`) |
 
