@@ -106,7 +106,9 @@ the tile needed nothing. The top came out of routing at -36.4 ps on the operand
 broadcast against the 650 ps budget; the first version of the stage repaired to +1.0 ps
 by its own extraction, which sign-off read as -2.7 ps on five paths into ``u_tile_4``.
 The top now repairs any setup below 5 ps, with a 10 ps target, in two rounds at most.
-On the final layout the top came out of routing at -36.4 ps and the stage added 1,011 cells and resized 599 in 2 rounds, to 4.1 ps by its own extraction.
+On the final layout the stage added 1,011 cells and resized 599 in two rounds, which
+took the top to +4.1 ps by its own extraction, still under the trigger, and sign-off
+read +3.7 ps.
 
 IR at 1.25 times peak
 ---------------------
