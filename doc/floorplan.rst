@@ -113,6 +113,18 @@ now reach the tiles 394 to 507 ps after the clock, the advance 230 to 445 ps, an
 results reach the merge register 181 to 531 ps after the tile's clock
 (``runs/06-top-budgets.rst``).
 
+The block's own outputs are timed at sign-off of the top against the mean clock arrival
+of the top's registers alone, while the block's mean also holds the tiles' 17,384
+registers. Flat timing sees them, and in run 15 its reference at the slow corner came
+22 ps earlier than the flow's; ``scan_out[2]``, at the end of a 276 um wire from bank 0's
+arbiter, missed its 300 ps functional-mode budget there by 19.6 ps while the flow read
++11.6 ps. The post-route repair therefore also reads ``constraints/rtu_top.eco.sdc``,
+which gives every ``clk`` output of the top 30 ps more outside than its budget. The same
+file bounds every path into a tile 10 ps inside the layout's bounds (640 ps, 600 ps for
+``op_valid``): on the long operand broadcast the flow's extraction read 5 to 11 ps better
+than sign-off's. Neither sign-off nor flat timing reads the file
+(``runs/16-flat-timing.rst``).
+
 Clock tree
 ~~~~~~~~~~
 

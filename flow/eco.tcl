@@ -154,6 +154,13 @@ proc destroy_wires {names} {
   return $count
 }
 
+# Constraints that only the repair holds, in functional mode
+if {[info exists sdc_eco_extra]} {
+  set_mode func
+  read_sdc -mode func $sdc_eco_extra
+  puts "eco: functional mode also holds $sdc_eco_extra"
+}
+
 # Timing before
 extract_parasitics -ext_model_file $kit_rc_rules {*}$layout_extract_options
 set slacks_before [scene_slacks]

@@ -112,6 +112,8 @@ set tree_setup_margin 5
 # In run 15 the repair stopped at +1.0 ps by the flow's extraction, and sign-off read
 # the same paths 2.7 ps short.
 set eco_setup_margin 5
+# The outputs and the paths into the tiles get more, for flat timing (see the SDC).
+set sdc_eco_extra constraints/rtu_top.eco.sdc
 
 # Routing
 # The top's buses and hold buffers need more of the tracks than the tile: at 0.25 the

@@ -8,6 +8,7 @@ hold is shown before any hold repair. From the clock tree on the clocks are prop
 and the routed rows are timed on extracted wires. Sign-off rows give sign-off's own
 figures. Overflow is in global-route tracks, DRC counts the router's violations, and
 area is the standard-cell area of the level's own cells, taps left out up to run 07.
+The 13_eco row of run 16 is timed against the repair's own tighter bounds.
 
 ====  ===========================  ============  ======  ======  ======  ========  ===  ============
 run   what                         stage         WNS ps  TNS ps  hold    overflow  DRC  area um2
@@ -45,6 +46,9 @@ run   what                         stage         WNS ps  TNS ps  hold    overflo
 15    top, post-route repair       13_eco        +4.1    0       +12.6   0         0    n/a
 15    top sign-off                 sign-off      +3.7    0       +11.7   n/a       0    7,649
 15    flat timing, both levels     checks        -19.6   -19.6   +8.2    n/a       n/a  n/a
+16    top, post-route repair       13_eco        +3.8    0       +12.6   0         0    n/a
+16    top sign-off                 sign-off      +9.1    0       +11.8   n/a       0    7,652
+16    flat timing, both levels     checks        +7.5    0       +8.3    n/a       n/a  n/a
 ====  ===========================  ============  ======  ======  ======  ========  ===  ============
 
 The WNS of run 01 is the synthesis tool's own estimate of the layout. The top's area
