@@ -7,7 +7,9 @@ own APB slave on ``pclk``. Inside it, eight copies of one hardened tile stand in
 rows about a spine that holds the control logic and four 64x256 SRAM banks. These notes
 give the chip team what it needs to place, feed, clock and test the block. The
 behaviour at the ports is specified in the interface document, and the layout is
-derived in the floorplan document.
+derived in the floorplan document. The figures are those of release 1.0 (commit
+d2a4991), whose release run in a fresh clone signed off both levels with
+``--release``, passed the own checks and wrote the hand-off (``runs/17-release-1.0.rst``).
 
 Outline and pins
 ----------------
@@ -78,19 +80,20 @@ Supply current
 ~~~~~~~~~~~~~~
 
 Peak power is the workload's sustained stream, a hand-off every cycle, as the
-specification defines it. We take it from the top's sign-off in run 15, which measured
+specification defines it. We take it from the top's sign-off in the release run of 1.0
+(run 17), which measured
 162.2 mW for the whole block, tiles and memories included. The current is the
 power divided by the 0.7 V supply.
 
 =============================  =========  ==============  =======================
 case                           power      supply current  average per VDD bump
 =============================  =========  ==============  =======================
-peak (run 15 sign-off)         162.2 mW   231.7 mA        12.9 mA
+peak (release sign-off)        162.2 mW   231.8 mA        12.9 mA
 1.25 times peak                202.8 mW   289.7 mA        16.1 mA
 =============================  =========  ==============  =======================
 
 The IR check (the verification document, IR drop at 1.25 times peak power) draws
-186.17 mW at 1.25 times peak, because it gives each tile its own sign-off power and each
+186.20 mW at 1.25 times peak, because it gives each tile its own sign-off power and each
 memory the specification's 5 mW, where the top's sign-off counts a memory at about
 8.3 mW. The package should be planned with the table above.
 
@@ -103,9 +106,9 @@ check solves both levels at that power, so nothing is scaled.
 =============================  ================  ================  =================
 figure                         VDD               VSS               source
 =============================  ================  ================  =================
-top, peak (sign-off)           1.980%            1.939%            run 15 sign-off
-tile, peak, fed over its pins  0.165%            0.155%            run 15 sign-off
-top, 1.25 times peak           2.71%             2.00%             ``make check-ir``
+top, peak (sign-off)           1.877%            1.939%            release sign-off
+tile, peak, fed over its pins  0.165%            0.155%            release sign-off
+top, 1.25 times peak           2.65%             2.01%             ``make check-ir``
 worst tile, 1.25 times peak    1.40%             1.10%             ``make check-ir``
                                (``u_tile_3``)    (``u_tile_0``)
 =============================  ================  ================  =================
@@ -142,17 +145,17 @@ a pin of the layer's least width (0.032 um) and comes down the central channel, 
 needs a phase relation between them.
 
 The insertion delay below is from the clock pin to the mean clock arrival at the top's
-registers, in the top's sign-off in run 15 (``report.json``, figures
+registers, in the top's sign-off in the release run of 1.0 (``report.json``, figures
 ``clock_arrival_*``). The tiles' registers see the clock with the top's (-9.8 ps from the top's at u_tile_4).
 
 =========  ==========  ===============  ===============  ===============
 clock      period      SS, 0.63 V       TT               FF
 =========  ==========  ===============  ===============  ===============
-``clk``    909 ps      429.1 ps         313.0 ps         246.2 ps
+``clk``    909 ps      429.0 ps         313.0 ps         246.2 ps
 ``pclk``   10 ns       272.1 ps         207.5 ps         169.0 ps
 =========  ==========  ===============  ===============  ===============
 
-At the slow corner the top's ``clk`` registers see the edge 446.5 to 478.6 ps after the
+At the slow corner the top's ``clk`` registers see the edge 446.2 to 478.6 ps after the
 pin. The shift mode uses the same trees, so its figures are the same.
 
 Port budgets
@@ -354,14 +357,13 @@ Open items
 - The memories have typical views only, so paths through them and their power are
   estimates (see Memory views).
 - Sign-off's DRC judges a sample of windows (180 of the top's 896, 36 of the tile's
-  49). Two more draws of the top and one of the tile passed on run 14's layout.
-- The top's setup slack after the post-route repair is 3.7 ps, and its VDD drop at
-  peak is 1.980% of its 2.0% share.
+  49). Two more draws of the top and one of the tile passed on run 14's layout; none
+  was drawn on the release layout.
+- The top's setup slack is 9.1 ps and rests on the post-route repair's own tighter
+  bounds (``constraints/rtu_top.eco.sdc``), and its VSS drop at peak is 1.939% of its
+  2.0% share.
 - About 3,900 of the top's hold buffers sit on scan links between gated and free
   branches of the clock tree.
-- Flat timing at the slow corner misses by 19.6 ps on ``scan_out[2]`` against its
-  300 ps functional-mode budget, a port that is static in functional mode.
-- Release 1.0 has not been run on this layout.
 - Two tile mutants survive, and both are shown to be equivalent (the verification
   document, Mutants). The tile's equivalence rests on random simulation for 48 of its
   6,526 compare points.

@@ -16,32 +16,33 @@ The routed tile, the placed top and an IR map of each tile row and rail are in
 
 ## Status
 
-Both levels are signed off: `signoff run` gives **SIGNOFF PASS** for `rtu_tile` and
-for `rtu_top`, in both modes (`func`, `shift`) at the slow, typical and fast corners,
-with nothing pending and the outline goals (`die_area_um2`) met. The figures below come
-from the layout at commit de62d84 and the sign-off runs of run 15
-(`runs/15-hold-at-cause.rst`, excerpts in `runs/excerpts/`). The RTL is frozen at
-commit e33213e (see the specification, RTL freeze). Release 1.0 is not made yet: the
-release run (`make signoff` with the release bars in a fresh clone) has not been run
-on this layout.
+**Release 1.0 is commit d2a4991.** In a fresh clone of that commit, with an empty HOME
+and an empty build folder, `make signoff` rebuilt both levels, gave **SIGNOFF PASS** for
+`rtu_tile` and for `rtu_top` with `--release` (nothing open, every recorded figure within
+2% of `runs/signoff.csv`), passed every own check and wrote the hand-off views, in
+71 minutes (`runs/17-release-1.0.rst`). Both modes (`func`, `shift`) are signed off at
+the slow, typical and fast corners, with the outline goals (`die_area_um2`) met. The
+release run rebuilt the same DEF at both levels as run 16 (`runs/16-flat-timing.rst`),
+and the figures below are that run's (excerpts in `runs/excerpts/`). The RTL is frozen
+at commit e33213e (see the specification, RTL freeze).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 909 ps | tile setup +23.7 ps, hold +11.2 ps; top setup +3.7 ps, hold +11.7 ps | sign-off `slack` |
-| timing across the hierarchy | no negative slack | **miss**: setup -19.6 ps (SS) on `scan_out[2]`, hold +8.2 ps (FF), all tiles flat | `checks/flat_timing.tcl` |
+| core clock, SS 0.63 V 100 C | 909 ps | tile setup +23.7 ps, hold +11.2 ps; top setup +9.1 ps, hold +11.8 ps | sign-off `slack` |
+| timing across the hierarchy | no negative slack | setup +7.5 ps (SS), hold +8.3 ps (FF), all tiles flat | `checks/flat_timing.tcl` |
 | outline | tile 4,780 um2, top 87,400 um2 | 4,777 um2 (68.58 x 69.66 um), 87,359 um2 (317.52 x 275.13 um) | sign-off `goals` |
 | throughput | 1 transform per cycle | 1.0 | bench `workload` |
 | latency, hand-off to output | at most 18 cycles | 14 | bench `workload` |
 | peak power (sustained stream) | none | tile 10.16 mW, top 162.2 mW | sign-off `power` |
 | static IR drop, tile share | 0.4% at peak power | 0.165% VDD, 0.155% VSS (fed over its pins) | sign-off `ir`, tile |
-| static IR drop, top share | 2.0% at peak power | 1.980% VDD, 1.939% VSS | sign-off `ir`, top |
-| IR at 1.25 times peak, solved at that power | 3% per rail | top 2.71% VDD, 2.00% VSS; tile positions 1.40% at worst (`u_tile_3`, VDD: 0.52% tile + 0.88% top) | `checks/ir_summary.py` |
+| static IR drop, top share | 2.0% at peak power | 1.877% VDD, 1.939% VSS | sign-off `ir`, top |
+| IR at 1.25 times peak, solved at that power | 3% per rail | top 2.65% VDD, 2.01% VSS; tile positions 1.40% at worst (`u_tile_3`, VDD: 0.52% tile + 0.88% top) | `checks/ir_summary.py` |
 | SLVT share | at most 28% | 0% | `checks/slvt_share.py` |
 | tile utilization | 58% | 58.5% | `checks/floorplan_targets.py` |
 | channels between tiles | at most 12 um | 10.76 um | `checks/floorplan_targets.py` |
 | clock between tile and top registers | 40 ps | -9.8 ps from the top's at u_tile_4 | `checks/clock_tree.py` |
-| cells, all levels | about 222,000 (plan) | 207,992 (8 x 17,972 in rtu_tile + 64,216 of rtu_top's own) | `checks/cell_count.py` |
-| hold buffers | none | tile 1,346 (was 2,246), top 6,851 (was 12,273) | `checks/hold_buffers.tcl` |
+| cells, all levels | about 222,000 (plan) | 207,994 (8 x 17,972 in rtu_tile + 64,218 of rtu_top's own) | `checks/cell_count.py` |
+| hold buffers | none | tile 1,346 (run 14: 2,246), top 6,853 (run 14: 12,273) | `checks/hold_buffers.tcl` |
 | coverage, lines and branches | 90% | 99.6% / 98.0% | sign-off `coverage` |
 | mutants, all and control | 85% and 70% | top 30 of 30, 20 of 20; tile 29 of 30, 19 of 20 | sign-off `mutants` |
 | scan shift, all 36 chains | every bit out at the chain's length | pass on the final netlists; 35 `clk` chains of 680 or 681 flops, so 681 shift cycles a pattern load | `checks/scan_chains.py` |
@@ -50,22 +51,22 @@ on this layout.
 
 Open and noted:
 
-- Flat timing at the slow corner misses by 19.6 ps on one path, from bank 0's arbiter,
-  the last flop of scan chain 2, to `scan_out[2]` against its 300 ps functional-mode
-  budget. The port is static in functional mode and sign-off of the top passes it; a
-  200 ps budget cleared it but the rebuilt top then missed `bt_ready` by 16 ps after
-  the repair, so the signed-off layout was kept. The check stays in as a miss.
-- Release 1.0 is open: its run in a fresh clone, with `--release` at both levels, is
-  still to be made on this layout and compared with these figures.
-- Thin margins: the top's setup slack is 3.7 ps after the post-route repair, and
-  its VDD drop at peak is 1.980% of its 2.0% share.
+- Thin margins: the top's setup slack is 9.1 ps and rests on the post-route repair,
+  which holds the outputs and the paths into the tiles to tighter bounds of its own
+  (`constraints/rtu_top.eco.sdc`) because the flow's extraction reads the long operand
+  broadcast 5 to 11 ps better than sign-off's. The top's VSS drop at peak is 1.939% of
+  its 2.0% share.
+- Sign-off's lock check compares `signoff/*.limits.toml` with the locked limits, which
+  a fresh clone does not carry, so it read N/A in the release run. It passed in the
+  sign-off runs of run 16 and run 15.
 - Sign-off's DRC runs on a sample of windows (180 of the top's 896 and 36 of the tile's
   49 a run). The extra seed draws of run 14 were not repeated on this layout.
 - About 3,900 of the top's hold buffers sit on scan links where a chain passes between
   a gated and a free branch of the clock tree (up to 35 ps of skew in shift mode); a
   stitch that follows the clock gates would remove most of them.
-- Slew and fan-out buffers at the top rose by about 7,000 since run 14, so the cell
-  total fell by only about 1,400 although the hold buffers fell by about 12,700.
+- Slew and fan-out buffers at the top rose from about 25,500 in run 14 to 35,663, so
+  the cell total fell by only about 1,400 although the hold buffers fell by about
+  12,600.
 - Two tile mutants survive; both are shown to be equivalent in `doc/verification.rst`
   (Mutants). Sign-off's equivalence of the tile rests on random simulation for 48 of
   6,526 compare points.
