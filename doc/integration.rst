@@ -357,8 +357,10 @@ Open items
 - The memories have typical views only, so paths through them and their power are
   estimates (see Memory views).
 - Sign-off's DRC judges a sample of windows (180 of the top's 896, 36 of the tile's
-  49). Two more draws of the top and one of the tile passed on run 14's layout; none
-  was drawn on the release layout.
+  49). A second draw of each passed on the release layout (``runs/18-review-draws.rst``).
+- The second and third draws of sign-off's mutants catch 25 of the top's 30 (83.3%,
+  under the 85% bar) and 27 of the tile's 30. The survivors are listed in the
+  verification document (Mutants) and have no test yet.
 - The top's setup slack is 9.1 ps and rests on the post-route repair's own tighter
   bounds (``constraints/rtu_top.eco.sdc``), and its VSS drop at peak is 1.939% of its
   2.0% share.

@@ -76,9 +76,10 @@ Mutants
 
 Sign-off draws mutants separately for the top and for the tile, where only
 ``u_tile_0`` is mutated and the testbench drives it through the top. The top's 50 are
-all caught, and 48 of the tile's 50. Every mutant that once survived is listed below,
-with the check that now catches it or the reason that no check can. Each new check was
-seen to fail on a copy of the RTL with its mutant applied by hand.
+all caught, and 48 of the tile's 50. Every mutant that once survived sign-off's own
+draw is listed below, with the check that now catches it or the reason that no check
+can. Each new check was seen to fail on a copy of the RTL with its mutant applied by
+hand.
 
 =======================================  ====================================  ===========================================
 mutant                                   what it changes                       caught by
@@ -102,6 +103,37 @@ becomes 17
 ``rtu_tile.sv:103``, stage 4 gate        nothing, more clock activity only     cannot be caught (see below)
 opens on every advance
 =======================================  ====================================  ===========================================
+
+Further draws (``--seed 2`` and ``--seed 3``, run 18) found mutants that the bench does
+not catch. The top's second and third draws are each caught at 25 of 30 (83.3%), under
+the 85% bar; the tile's at 27 of 30. None of these survivors has a check yet, and none
+is shown to be equivalent. Those of the second draw:
+
+=======================================  ==================================================
+mutant                                   where
+=======================================  ==================================================
+``rtu_err_tail.sv:35``, bit 5 of the     ``dropped_mask`` of the error tail
+all-ones constant inverted
+``rtu_operand.sv:54``, bit 1 of          the operand dealer's rotation
+``deal_rotation - 1`` stuck at 0
+``rtu_fp32_mul.sv:90``, bit 2 of the     a partial product row of the multiplier
+row shift constant inverted
+``rtu_fp32_mul.sv:109``, ``level_2``     the multiplier's compressor tree
+bit 158 stuck at 0
+``rtu_err_round.sv:50``,                 the zero test of the error lane's rounding
+``significand[4]`` stuck at 0
+``rtu_fp32_add.sv:172``, ``far_zero``    the adder's far path for a zero sum
+stuck at 0
+``rtu_fp32_mul.sv:148``, the OR in       the multiplier's round-up at bit 24
+``round_high`` stuck at 1
+``rtu_fp32_add.sv:179``, bit 1 of        the adder's near-path normalization count
+``24 - bit_index`` inverted
+``rtu_tile.sv:103``, ``stage_valid[5]``  the enable of the clock gate behind it
+stuck at 1                               (control)
+=======================================  ==================================================
+
+The third draw's survivors are listed in ``runs/18-review-draws.rst``; the multiplier's
+sticky zero terms (``rtu_fp32_mul.sv:142``) survive there twice more.
 
 The error-tail constant is used only when the sum overflows while P has a zero exponent
 field. P is at least T1 = up16(2^-21 M) and ``|r|`` is at most 4M, so R = 2^-24 ``|r|`` is at most

@@ -59,8 +59,13 @@ Open and noted:
 - Sign-off's lock check compares `signoff/*.limits.toml` with the locked limits, which
   a fresh clone does not carry, so it read N/A in the release run. It passed in the
   sign-off runs of run 16 and run 15.
+- **The bench misses the mutant bar on other draws**: with `--seed 2` and `--seed 3`,
+  sign-off's mutant sample of the top is caught at 25 of 30 (83.3%, bar 85%) both
+  times, and the tile's at 27 of 30 (passing). Most survivors sit in the multiplier's
+  and adder's rounding and sticky logic (`runs/18-review-draws.rst`). Release 1.0 passes
+  on sign-off's own draw; none of these survivors has a test yet.
 - Sign-off's DRC runs on a sample of windows (180 of the top's 896 and 36 of the tile's
-  49 a run). The extra seed draws of run 14 were not repeated on this layout.
+  49 a run). A second draw of each passed on the release layout (run 18).
 - About 3,900 of the top's hold buffers sit on scan links where a chain passes between
   a gated and a free branch of the clock tree (up to 35 ps of skew in shift mode); a
   stitch that follows the clock gates would remove most of them.
