@@ -628,6 +628,96 @@
     end
   endtask
 
+  // The inverse of an odd number modulo 2^64, by Newton's iteration
+  function automatic logic [63:0] inverse_odd(logic [63:0] value);
+    logic [63:0] inverse;
+    inverse = value;
+    for (int k = 0; k < 6; k++)
+      inverse = inverse * (64'd2 - value * inverse);
+    return inverse;
+  endfunction
+
+  // Products placed exactly at and just beside the multiplier's rounding points, at bit 24
+  // for products of 2 or more and at bit 23 below, and products just under 2 that round up
+  // into the next binade. The low bits of such a product are chosen and the second
+  // significand is solved for them: with the first significand's odd part inverted
+  // modulo a power of two, and with trailing zeros in the first for an exact tie, which
+  // odd factors can't give. Each case has one product lane nonzero, so every coordinate
+  // is that product rounded once. The cases draw from a generator of their own, so the
+  // rest of the test keeps its draws.
+  task automatic rounding_products(int count);
+    logic [63:0] state;
+    logic [31:0] one;
+    int made;
+    state = 64'h9e3779b97f4a7c15;
+    one = 32'h3f800000;
+    made = 0;
+    while (made < count) begin
+      logic [63:0] a;
+      logic [63:0] b;
+      logic [63:0] product;
+      logic [63:0] modulus;
+      logic [63:0] target;
+      logic [63:0] span;
+      logic [31:0] first;
+      logic [31:0] second;
+      logic upper;
+      int kind;
+      int offset;
+      int zeros;
+      int lane;
+      state = state * 64'd6364136223846793005 + 64'd1442695040888963407;
+      kind = int'(state[50:48]);
+      // Half the cases are exact ties; the rest lie 1 to 3 units beside one, +1 most often
+      case (int'(state[59:56]))
+        0, 1, 2, 3, 4, 5, 6, 7: offset = 0;
+        8, 9, 10: offset = 1;
+        11: offset = -1;
+        12: offset = 2;
+        13: offset = -2;
+        14: offset = 3;
+        default: offset = -3;
+      endcase
+      zeros = (offset == 0) ? 2 + int'(state[55:51]) % 19 : 0;
+      a = ({40'd0, 1'b1, state[40:18]} & ~((64'd1 << zeros) - 64'd1)) | (64'd1 << zeros);
+      if (kind >= 6) begin
+        // Just under 2, rounding up to 2
+        a = {40'd0, 1'b1, state[40:18]};
+        b = ((64'd1 << 47) - 64'd1) / a - 64'(state[62:61]);
+        product = a * b;
+        if (product < (64'd1 << 47) - (64'd1 << 22))
+          continue;
+      end else begin
+        upper = kind < 3;
+        modulus = upper ? (64'd1 << 25) : (64'd1 << 24);
+        target = (modulus >> 2) + 64'(signed'(offset));
+        span = modulus >> zeros;
+        b = ((target >> zeros) * inverse_odd(a >> zeros)) & (span - 64'd1);
+        if (span <= (64'd1 << 23))
+          b = b + span * (((64'd1 << 23) - b + span - 64'd1) / span + 64'(state[47:32]) % ((64'd1 << 23) / span));
+        product = a * b;
+        if ((product >> 47) != 64'(upper) || (product & (modulus - 64'd1)) != target)
+          continue;
+      end
+      if (b < (64'd1 << 23) || b >= (64'd1 << 24))
+        continue;
+      first = {state[63], 8'd127, a[22:0]};
+      second = {state[60], 8'd127, b[22:0]};
+      lane = made % 3;
+      case (lane)
+        0: special_case(ray_from(first, one, one, first, one, one),
+                        matrix_from_rows(second, 0, 0, 0, second, 0, 0, 0, second, 0, 0, 0), '0, '0);
+        1: special_case(ray_from(one, first, one, one, first, one),
+                        matrix_from_rows(0, second, 0, 0, 0, second, 0, 0, 0, second, 0, 0), '0, '0);
+        default: special_case(ray_from(one, one, first, one, one, first),
+                              matrix_from_rows(0, 0, second, 0, 0, 0, second, 0, 0, 0, second, 0), '0, '0);
+      endcase
+      made++;
+      if (handoff_queue.size() > 64)
+        wait (handoff_queue.size() < 16);
+    end
+  endtask
+
   task automatic test_special();
     start_up(1'b0);
     directed_special_cases();
@@ -644,6 +734,7 @@
         wait (handoff_queue.size() < 16);
     end
     vector_cases();
+    rounding_products(960);
     drain("special values");
     $display("special: %0d outputs checked", checked_count);
   endtask
