@@ -72,7 +72,8 @@
    "+test=short_reset +seed=8",
    "+test=short_reset +seed=11 +pclk_ns=9.981 +pclk_phase_ns=7.7",
    "+test=random +seed=9",
-   "+test=random +seed=10"
+   "+test=random +seed=10",
+   "+test=traffic +seed=12"
   ]
  },
  "spec": "doc/spec.rst",

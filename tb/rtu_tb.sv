@@ -793,6 +793,8 @@ module rtu_tb;
 
   `include "rtu_tb_tests.svh"
   `include "rtu_tb_registers.svh"
+  `include "rtu_tb_sums.svh"
+  `include "rtu_tb_traffic.svh"
 
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
@@ -813,6 +815,7 @@ module rtu_tb;
       "bist_fault": test_bist_fault();
       "short_reset": test_short_reset();
       "random": test_random();
+      "traffic": test_traffic();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -735,6 +735,7 @@
     end
     vector_cases();
     rounding_products(960);
+    sum_cases();
     drain("special values");
     $display("special: %0d outputs checked", checked_count);
   endtask

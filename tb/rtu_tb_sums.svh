@@ -1,0 +1,4 @@
+  // Adder, error lane and magnitude compare cases of the special test
+
+  task automatic sum_cases();
+  endtask
