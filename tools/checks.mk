@@ -15,3 +15,6 @@ IR_RUN = laypnr -exit
 
 # Equivalence of the placed tile with its RTL (tools/equiv_tile.yaml)
 EQUIV_TILE_RUN = bash tools/equiv_tile.sh
+
+# Tile bench on the simulator that sign-off uses for the top's bench
+TILE_BENCH_RUN = sh tools/tile_bench.sh verilator 20000 1
