@@ -43,8 +43,9 @@ ci: model-test
 	signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
 	$(MAKE) ci-flow
 	$(MAKE) equiv-tile
+	$(MAKE) tile-bench
 	$(MAKE) early
-	@echo "ci: 5 passed, 0 failed"
+	@echo "ci: 6 passed, 0 failed"
 
 # Every level to GDS, then sign-off of the tile, then of the top, then the own checks and
 # the hand-off views

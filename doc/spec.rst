@@ -94,7 +94,11 @@ of that step at or above ``P + 2^-24 |r|``, and every binary16 value from there 
 multiple of it too, so both sums round up to the same value. The tile bench confirms
 it on every vector. Inside the tile, each stage's registers sit behind a clock gate enabled by
 the valid bit of the job that enters the stage, so an idle input cycle never holds an
-older job further down the tile.
+older job further down the tile. The tile's results follow the same rule at its ports:
+``res_value`` and ``res_error`` read zero from a tile reset to the first result, and
+after that change only at an edge after which ``res_valid`` is high. While
+``res_valid`` is low they hold the last result, so the result wires to the merge stay
+quiet between jobs. The bench checks this at every tile in every cycle.
 
 Flow control
 ------------
@@ -226,6 +230,14 @@ cells than three, so with three already below the estimate of 26,000 cells, two 
 further from it, and the plan keeps three. The two-multiplier variant is therefore not
 built, and ``MULTIPLIERS_PER_TILE`` takes only the value 3. The planned size is
 corrected to the measured counts rather than padded.
+
+Four multipliers would bring the tile nearer the estimate, and they are not used either.
+A coordinate is a dot product of three matrix entries with three ray components, plus a
+translation that is added and not multiplied, so three multipliers already form one
+coordinate a cycle. The hand-off port admits one transform a cycle, and its six
+coordinates keep the eight tiles busy three cycles in four. A fourth multiplier would
+have no product to form in any cycle, so it would only be logic added to reach a size,
+which is the padding that the sizing rule excludes.
 
 RTL freeze
 ----------

@@ -1,6 +1,6 @@
 name,figure,value
 rtu_tile,bench_bist_cycles,1286
-rtu_tile,bench_cycles,3782
+rtu_tile,bench_cycles,4057
 rtu_tile,bench_latency_cycles,14
 rtu_tile,bench_sustained_end_ns,2971.5
 rtu_tile,bench_sustained_start_ns,517.2
@@ -18,7 +18,7 @@ rtu_tile,synth_cells,15766
 rtu_tile,timed_endpoints,8692
 rtu_tile,wire_length_um,76990.7
 rtu_top,bench_bist_cycles,1286
-rtu_top,bench_cycles,3782
+rtu_top,bench_cycles,4057
 rtu_top,bench_latency_cycles,14
 rtu_top,bench_sustained_end_ns,2971.5
 rtu_top,bench_sustained_start_ns,517.2

@@ -197,6 +197,7 @@ module rtu_tb;
   longint handoff_count = 0;
   longint dispatch_count = 0;
   longint output_count = 0;
+  longint output_last_edge = 0;
   longint writeback_count = 0;
   longint checked_count = 0;
   longint handoff_serial = 0;
@@ -441,6 +442,8 @@ module rtu_tb;
       bt_ready_previous = bt_ready;
 
       // Output
+      if (bt_valid === 1'b1 && bt_ready)
+        output_last_edge = now;
       if (bt_valid === 1'b1) begin
         if (expected_queue.size() == 0)
           fail($sformatf("bt_valid with no hand-off outstanding (slot %0d)", bt_slot));
@@ -506,6 +509,8 @@ module rtu_tb;
     bit error;
     bit dropped;
     real effect_ns;
+    longint effect_cycle;
+    bit effect_on_clk_edge;
   } apb_result_t;
 
   apb_request_t apb_requests[$];
@@ -515,6 +520,8 @@ module rtu_tb;
   int apb_wait_states = 0;
   int apb_effect_count = 0;
   real apb_effect_ns = 0.0;
+  longint apb_effect_cycle = 0;
+  bit apb_effect_on_clk_edge = 1'b0;
   bit apb_reset_previous_edge = 1'b0;
   bit apb_reset_acted = 1'b0;
   bit apb_after_reset = 1'b0;
@@ -547,12 +554,18 @@ module rtu_tb;
       result.error = 1'b1;
       result.dropped = 1'b1;
       result.effect_ns = 0.0;
+      result.effect_cycle = 0;
+      result.effect_on_clk_edge = 1'b0;
       apb_results[apb_current_id] = result;
       apb_psel <= 1'b0;
       apb_penable <= 1'b0;
     end else if (apb_psel && apb_penable) begin
       if (apb_wait_states == 0 && apb_pready !== 1'b1) begin
+        // cycle counts the clk edges before this one. A clk edge in the same time step
+        // may or may not have counted, so such an access is marked.
         apb_effect_ns = $realtime;
+        apb_effect_cycle = cycle;
+        apb_effect_on_clk_edge = ($realtime - clk_rise_ns < 0.001) || ($realtime - clk_rise_ns > core_period_ns - 0.001);
         apb_effect_count++;
       end
       if (apb_pready === 1'b1) begin
@@ -560,6 +573,8 @@ module rtu_tb;
         result.error = apb_pslverr;
         result.dropped = 1'b0;
         result.effect_ns = apb_effect_ns;
+        result.effect_cycle = apb_effect_cycle;
+        result.effect_on_clk_edge = apb_effect_on_clk_edge;
         apb_results[apb_current_id] = result;
         if (apb_after_reset ? apb_wait_states > 3 : apb_wait_states != 1)
           fail($sformatf("APB access to %h took %0d wait states", apb_paddr, apb_wait_states));

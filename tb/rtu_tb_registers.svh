@@ -30,6 +30,11 @@
 
   localparam logic [31:0] BIST_RESULT = 32'h00000f3e;
 
+  // Behind a stall the core is idle from the edge of its last output. It sees idle on the
+  // next two edges and takes the banks at the third, and lh_ready rises one edge after the
+  // banks are given back.
+  localparam int BIST_AFTER_OUTPUT_CYCLES = BIST_RUN_CYCLES + 4;
+
   // ---------------------------------------------------------------------------
   // Status, snapshots and counters
   // ---------------------------------------------------------------------------
@@ -53,23 +58,53 @@
       fail($sformatf("%s: STATUS reads %h after %0d reads, expected %h under mask %h", what, status, reads, value, mask));
   endtask
 
+  // SNAPSHOT_BUSY reads 1 from the write on, and SNAPSHOT_VALID takes its place at one edge
+  task automatic wait_snapshot(string what);
+    logic [31:0] status;
+    int reads;
+    reads = 0;
+    do begin
+      read_status(status);
+      reads++;
+      if (status[SNAPSHOT_BUSY] === status[SNAPSHOT_VALID]) begin
+        fail($sformatf("%s: STATUS %h during a snapshot, SNAPSHOT_BUSY and SNAPSHOT_VALID both %b", what, status,
+                       status[SNAPSHOT_BUSY]));
+        return;
+      end
+    end while (status[SNAPSHOT_BUSY] && reads < 12);
+    if (status[SNAPSHOT_BUSY])
+      fail($sformatf("%s: STATUS %h, snapshot still busy after %0d reads", what, status, reads));
+  endtask
+
   task automatic take_snapshot(string what);
     bit error;
-    logic [31:0] status;
     apb_write(ADDRESS_CONTROL, CONTROL_SNAPSHOT, error);
     if (error)
       fail($sformatf("%s: snapshot request refused", what));
-    wait_status(32'h1 << SNAPSHOT_VALID, (32'h1 << SNAPSHOT_VALID) | (32'h1 << SNAPSHOT_BUSY), 12,
-                $sformatf("%s: snapshot", what), status);
+    wait_snapshot($sformatf("%s: snapshot", what));
+  endtask
+
+  // Two reads five pclk edges apart. Reads issued one after the other are four apart, and a
+  // held bit that flips at every edge would read the same in both.
+  task automatic read_counter(input logic [APB_ADDR_W-1:0] address, input string name, input string what,
+                              output logic [31:0] value, output bit error);
+    logic [31:0] again;
+    bit error_again;
+    apb_read(address, value, error);
+    wait_apb_cycles(1);
+    apb_read(address, again, error_again);
+    if (error || error_again)
+      fail($sformatf("%s: %s read answered pslverr after a snapshot", what, name));
+    else if (again !== value)
+      fail($sformatf("%s: %s reads %h, then %h with no snapshot between", what, name, value, again));
+    error = error || error_again;
   endtask
 
   task automatic expect_counter(logic [APB_ADDR_W-1:0] address, string name, longint count, string what);
     logic [31:0] value;
     bit error;
-    apb_read(address, value, error);
-    if (error)
-      fail($sformatf("%s: %s read answered pslverr after a snapshot", what, name));
-    else if (value !== count[31:0])
+    read_counter(address, name, what, value, error);
+    if (!error && value !== count[31:0])
       fail($sformatf("%s: %s reads %0d, the testbench counted %0d", what, name, value, count));
   endtask
 
@@ -87,14 +122,12 @@
 
     // The pipeline can only hold for lack of buffer space while the receiver holds bt_ready
     // low, plus the two cycles of the registered advance after each such episode.
-    apb_read(ADDRESS_STALLS, stalls, error);
+    read_counter(ADDRESS_STALLS, "STALLS", what, stalls, error);
     bound = no_stalls ? 0 : ready_low_cycles + 4 * ready_low_episodes;
-    if (error)
-      fail($sformatf("%s: STALLS read answered pslverr after a snapshot", what));
-    else if (longint'(stalls) > bound)
+    if (!error && longint'(stalls) > bound)
       fail($sformatf("%s: STALLS reads %0d, at most %0d expected (bt_ready low %0d cycles in %0d episodes)",
                      what, stalls, bound, ready_low_cycles, ready_low_episodes));
-    else if (stalls < least_stalls)
+    else if (!error && stalls < least_stalls)
       fail($sformatf("%s: STALLS reads %0d, at least %0d expected", what, stalls, least_stalls));
     $display("%s: counters match, %0d hand-offs, %0d dispatches, %0d outputs, %0d write-backs, %0d stall cycles",
              what, handoff_count, dispatch_count, output_count, writeback_count, stalls);
@@ -110,7 +143,6 @@
     real sample_ns [$];
     longint samples [3][$];
     apb_result_t result;
-    logic [31:0] status;
     logic [31:0] value;
     bit error;
     bit sampling;
@@ -128,8 +160,7 @@
         apb_access(1'b1, ADDRESS_CONTROL, CONTROL_SNAPSHOT, result);
         if (result.error)
           fail($sformatf("%s: snapshot request refused", what));
-        wait_status(32'h1 << SNAPSHOT_VALID, (32'h1 << SNAPSHOT_VALID) | (32'h1 << SNAPSHOT_BUSY), 12,
-                    $sformatf("%s: snapshot", what), status);
+        wait_snapshot($sformatf("%s: snapshot", what));
         sampling = 1'b0;
       end
     join
@@ -152,10 +183,10 @@
                        last - most));
         continue;
       end
-      apb_read(addresses[c], value, error);
+      read_counter(addresses[c], names[c], what, value, error);
       if (error)
-        fail($sformatf("%s: %s read answered pslverr after a snapshot", what, names[c]));
-      else if (longint'(value) < least || longint'(value) > most)
+        continue;
+      if (longint'(value) < least || longint'(value) > most)
         fail($sformatf("%s: %s reads %0d, the testbench counted %0d to %0d around the write, %0d once the snapshot was valid",
                        what, names[c], value, least, most, last));
       else
@@ -241,14 +272,75 @@
       fail($sformatf("%s: STATUS %h after the run, expected pass and fail bits %b", what, status, expected_fail));
   endtask
 
+  // From an idle core with open ports: the start request passes two synchronizer flops,
+  // the core takes it at the third clk edge after the write takes effect and drains from
+  // the fourth, and lh_ready falls at the fifth, which the monitor records at the sixth.
+  localparam int START_CLOSE_EDGES = 6;
+
+  task automatic check_start_latency(apb_result_t start, string what);
+    if (start.effect_on_clk_edge)
+      $display("%s: the start took effect on a clk edge, its latency is not judged", what);
+    else if (lh_fall_edge <= start.effect_cycle)
+      fail($sformatf("%s: lh_ready did not fall after the start", what));
+    else if (lh_fall_edge - start.effect_cycle != START_CLOSE_EDGES)
+      fail($sformatf("%s: lh_ready seen low at the clk edge %0d after the start took effect, expected %0d", what,
+                     lh_fall_edge - start.effect_cycle, START_CLOSE_EDGES));
+  endtask
+
   task automatic run_bist(logic [3:0] expected_fail, string what);
-    bit error;
-    apb_write(ADDRESS_CONTROL, CONTROL_START, error);
-    if (error) begin
+    apb_result_t start;
+    apb_access(1'b1, ADDRESS_CONTROL, CONTROL_START, start);
+    if (start.error) begin
       fail($sformatf("%s: start refused", what));
       return;
     end
+    check_start_latency(start, what);
     watch_bist(expected_fail, 1'b1, 1'b0, what);
+  endtask
+
+  // Start behind a stalled output, with level-0 hand-offs only so that nothing is written
+  // back. However long the stall, the ports open a fixed time after the last output.
+  task automatic bist_after_stall(int stall_cycles, string what);
+    bit error;
+    int waited;
+    longint open_edge;
+    logic [31:0] status;
+
+    traffic_start(WALK_ROTATE, 0, SLOTS, 0, 0, 0);
+    wait_cycles(100);
+    ready_mode = READY_LOW;
+    waited = 0;
+    while (lh_ready !== 1'b0 && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    apb_write(ADDRESS_CONTROL, CONTROL_START, error);
+    traffic_stop();
+    if (error) begin
+      fail($sformatf("%s: start refused", what));
+      ready_mode = READY_HIGH;
+      return;
+    end
+    wait_cycles(stall_cycles);
+    ready_mode = READY_HIGH;
+
+    waited = 0;
+    while (lh_ready !== 1'b1 && waited < BIST_IDLE_CYCLES + 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    open_edge = cycle;
+    forget_slots();
+    $display("%s: ports open %0d cycles after the last output", what, open_edge - output_last_edge);
+    if (lh_ready !== 1'b1)
+      fail($sformatf("%s: ports still closed %0d cycles after the stall ended", what, waited));
+    else if (open_edge - output_last_edge != BIST_AFTER_OUTPUT_CYCLES)
+      fail($sformatf("%s: ports open %0d cycles after the last output, expected %0d", what,
+                     open_edge - output_last_edge, BIST_AFTER_OUTPUT_CYCLES));
+    wait_status(32'h1 << BIST_DONE, 32'h1 << BIST_DONE, 12, what, status);
+    if ((status & BIST_RESULT) !== ((32'h1 << BIST_IDLE) | (32'h1 << BIST_DONE)))
+      fail($sformatf("%s: STATUS %h after the run, expected a pass", what, status));
+    drain(what);
   endtask
 
   // STATUS shows BIST_DONE from the seventh pclk edge after the run ends, and not at the
@@ -353,7 +445,7 @@
     // A second snapshot request while the first is in flight, alone and with a start
     apb_expect_error(1'b1, ADDRESS_CONTROL, CONTROL_SNAPSHOT, 1'b0, "snapshot request");
     apb_expect_error(1'b1, ADDRESS_CONTROL, CONTROL_SNAPSHOT, 1'b1, "snapshot request while one is busy");
-    wait_status(32'h1 << SNAPSHOT_VALID, (32'h1 << SNAPSHOT_VALID) | (32'h1 << SNAPSHOT_BUSY), 12, "snapshot", status);
+    wait_snapshot("first snapshot");
     expect_counter(ADDRESS_DISPATCHES, "DISPATCHES", dispatch_count, "first snapshot");
     apb_expect_error(1'b1, ADDRESS_CONTROL, CONTROL_SNAPSHOT, 1'b0, "snapshot request");
     apb_expect_error(1'b1, ADDRESS_CONTROL, CONTROL_START | CONTROL_SNAPSHOT, 1'b1, "start with a snapshot while one is busy");
@@ -363,6 +455,11 @@
     wait_status(32'h1 << SNAPSHOT_VALID, (32'h1 << SNAPSHOT_VALID) | (32'h1 << SNAPSHOT_BUSY), 12, "snapshot", status);
     if (status !== (STATUS_RESET | (32'h1 << SNAPSHOT_VALID)))
       fail($sformatf("STATUS %h after a refused start with snapshot", status));
+
+    // No counter read while a snapshot is in flight, though the last one was complete
+    apb_expect_error(1'b1, ADDRESS_CONTROL, CONTROL_SNAPSHOT, 1'b0, "snapshot request");
+    apb_expect_error(1'b0, ADDRESS_HANDOFFS, '0, 1'b1, "counter read while a snapshot is busy");
+    wait_snapshot("snapshot after a refused counter read");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -370,6 +467,7 @@
   // ---------------------------------------------------------------------------
 
   task automatic test_bist();
+    apb_result_t start;
     bit error;
     logic [31:0] status;
 
@@ -377,9 +475,11 @@
     register_access();
 
     // Start and snapshot in one write from idle, then a refused pair during the run
-    apb_write(ADDRESS_CONTROL, CONTROL_START | CONTROL_SNAPSHOT, error);
-    if (error)
+    apb_access(1'b1, ADDRESS_CONTROL, CONTROL_START | CONTROL_SNAPSHOT, start);
+    if (start.error)
       fail("start with snapshot refused in an idle unit");
+    else
+      check_start_latency(start, "idle BIST");
     apb_expect_error(1'b1, ADDRESS_CONTROL, CONTROL_START, 1'b1, "start while the last one is on its way");
     fork
       watch_bist(4'b0000, 1'b1, 1'b0, "idle BIST");
@@ -431,6 +531,11 @@
     join
     traffic_stop();
     drain("BIST behind a stalled output");
+
+    // Stalls that end four cycles apart, so that the core turns idle at other points of
+    // its drain count
+    bist_after_stall(60, "BIST after a 60-cycle stall");
+    bist_after_stall(64, "BIST after a 64-cycle stall");
 
     fill_slots(0, SLOTS, 1);
     traffic_start(WALK_RANDOM, 0, SLOTS, 50, 30, 0);
@@ -554,6 +659,23 @@
     traffic_stop();
     drain("APB reset in traffic");
     check_counters("after an APB reset in traffic");
+
+    // APB reset in the access phase of a read, before the edge that would answer it
+    fork
+      begin
+        apb_result_t result;
+        apb_access(1'b0, ADDRESS_ID, '0, result);
+        if (!result.dropped)
+          fail("a read in its access phase was not dropped by the APB reset");
+      end
+      begin
+        wait (apb_psel === 1'b1 && apb_penable === 1'b1);
+        #(apb_period_ns * 0.3ns) presetn = 1'b0;
+        repeat (3) @(posedge pclk);
+        #(apb_period_ns * 0.41ns) presetn = 1'b1;
+      end
+    join
+    apb_expect(ADDRESS_ID, ID_VALUE, '1, "ID after an APB reset in an access");
 
     // A start in the first cycle after an APB reset with no run under way is accepted
     fork

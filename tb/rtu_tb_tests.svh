@@ -718,6 +718,54 @@
     end
   endtask
 
+  // Products that expose the carries of the multiplier's reduction tree. Each pair is
+  // {factor, coordinate}. A bit-level model of the tree picked them from 36,000 random and
+  // near-tie products, so that every carry term that any of those exposed when stuck at 0
+  // or 1 is exposed by one of these. Each pair goes through every lane twice in a row,
+  // because two consecutive transforms between them reach all eight tiles.
+  localparam int TREE_PAIRS = 66;
+
+  task automatic tree_products();
+    logic [63:0] pairs [TREE_PAIRS] = '{
+      64'h3fc00000_3fc87b06, 64'hbfe00000_3f93549c, 64'h3f9b8821_bfb9e327, 64'hbfb7b1a1_bfb38d9f,
+      64'h3f8503a1_3f8b73bd, 64'hbfe40000_3fa90c20, 64'h3f94ebdb_bfb0e754, 64'hbf9da45c_bfa69691,
+      64'h3fb48ef3_3f85c500, 64'hbfe92026_3fb1a6ba, 64'h3fb93a0d_bfea7f49, 64'hbfad7fca_bfbc472a,
+      64'h3faa277d_3fcff129, 64'hbf8bc31c_3ff8d0f7, 64'h3f878ed3_bfa766d2, 64'hbfc6f1b1_bf85ba88,
+      64'h3fe3b2e5_3fd13000, 64'hbfbc7ef5_3fc042a3, 64'h3fc45775_bfafe460, 64'hbfa0b277_bf998e8e,
+      64'h3fb07967_3ff3cf45, 64'hbf842805_3fb9f328, 64'h3fc994cf_bfdb186a, 64'hbf8e6e8a_bf81a382,
+      64'h3fbce009_3f8ddfff, 64'hbfca2484_3faf3cb6, 64'h3f83bfcf_bfb631a2, 64'hbfff15d1_bfbbbc35,
+      64'h3fe87838_3ff12eb7, 64'hbfdca521_3fb4a35d, 64'h3fb1030b_bf97bfeb, 64'hbfee24d3_bfea372f,
+      64'h3f933365_3fd7c66d, 64'hbfc54090_3ffa85c7, 64'h3ff2ed6d_bf83ff76, 64'hbfa1fefd_bfe2962f,
+      64'h3f93a7cb_3fd8e874, 64'hbfb819b8_3fd0450e, 64'h3feefe46_bfb4aeea, 64'hbfb94391_bfaba9ec,
+      64'h3fef98d8_3fa13000, 64'hbf95a781_3f853102, 64'h3f8128e3_bfbea335, 64'hbf9c4104_bf96007e,
+      64'h3fa6cb1b_3f92eaa3, 64'hbfc489d4_3ff4400d, 64'h3ff6c2be_bfbd90af, 64'hbffef6d9_bf9d3c6c,
+      64'h3fd4d4a4_3fdb1624, 64'hbfa91070_3fa0196e, 64'h3f85d893_bfbe5d98, 64'hbff1518f_bf86e296,
+      64'h3fd7c93b_3f8e2f82, 64'hbf86ec08_3fe6bb18, 64'h3f871674_bfaef61e, 64'hbfa3ea67_bfac5299,
+      64'h3fcd20e0_3fb71c8e, 64'hbfe77ff9_3fb314a3, 64'h3fc5171a_bfdff729, 64'hbfb13c03_bfc03186,
+      64'h3fd34fec_3fd38fd2, 64'hbfece612_3f921136, 64'h3fcff63b_bf8ab9c5, 64'hbfe0e375_bfd5ff66,
+      64'h3fa3e24c_3fc47a02, 64'hbfca37df_3fc5ff59
+    };
+    logic [31:0] one;
+    one = 32'h3f800000;
+    foreach (pairs[n]) begin
+      logic [31:0] factor;
+      logic [31:0] coordinate;
+      factor = pairs[n][63:32];
+      coordinate = pairs[n][31:0];
+      for (int k = 0; k < 6; k++)
+        case (k / 2)
+          0: special_case(ray_from(coordinate, one, one, coordinate, one, one),
+                          matrix_from_rows(factor, 0, 0, 0, factor, 0, 0, 0, factor, 0, 0, 0), '0, '0);
+          1: special_case(ray_from(one, coordinate, one, one, coordinate, one),
+                          matrix_from_rows(0, factor, 0, 0, 0, factor, 0, 0, 0, factor, 0, 0), '0, '0);
+          default: special_case(ray_from(one, one, coordinate, one, one, coordinate),
+                                matrix_from_rows(0, 0, factor, 0, 0, 0, factor, 0, 0, 0, factor, 0), '0, '0);
+        endcase
+      if (handoff_queue.size() > 64)
+        wait (handoff_queue.size() < 16);
+    end
+  endtask
+
   task automatic test_special();
     start_up(1'b0);
     directed_special_cases();
@@ -735,6 +783,7 @@
     end
     vector_cases();
     rounding_products(960);
+    tree_products();
     sum_cases();
     drain("special values");
     $display("special: %0d outputs checked", checked_count);

@@ -78,6 +78,10 @@ module rtu_tile_tb;
   logic a2;
   logic tile_reset;
 
+  // Last result, which must hold while res_valid is low
+  logic [47:0] held_result;
+  bit held_known;
+
   // Settings
   int unsigned stall_percent;
   int unsigned gap_percent;
@@ -313,6 +317,13 @@ module rtu_tile_tb;
     if (checking) begin
       check_outputs();
     end
+
+    if (held_known && !tile_reset && res_valid !== 1'b1 && {res_error, res_value} !== held_result) begin
+      fail($sformatf("res_value %h res_error %h changed from %h %h with res_valid %b", res_value, res_error,
+                     held_result[31:0], held_result[47:32], res_valid));
+    end
+    held_result = {res_error, res_value};
+    held_known = held_known || tile_reset;
 
     tile_reset = ~rst_n;
     a2 = advance;
