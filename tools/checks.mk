@@ -18,3 +18,6 @@ EQUIV_TILE_RUN = bash tools/equiv_tile.sh
 
 # Tile bench on the simulator that sign-off uses for the top's bench
 TILE_BENCH_RUN = sh tools/tile_bench.sh verilator 20000 1
+
+# Equivalence proofs of mutants that no input reveals (tools/mutant_proofs.sh)
+MUTANT_PROOFS_RUN = bash tools/mutant_proofs.sh
