@@ -18,11 +18,11 @@ TOP_SIGNOFF ?= build/signoff/rtu_top
 need = @for file in $(2); do test -f $$file || { echo "$(1): FAIL, missing: $$file"; exit 1; }; done
 
 .PHONY: checks check-slvt check-cell-count check-floorplan-targets check-clock-tree check-xcheck \
-	check-scan check-ir check-tile-ir check-flat-timing equiv-tile hold-table tile-bench
+	check-scan check-ir check-tile-ir check-flat-timing equiv-tile hold-table tile-bench mutant-proofs
 
 # With -k every check runs, whatever the others give.
 checks: check-slvt check-cell-count check-floorplan-targets check-clock-tree check-xcheck check-scan \
-	check-ir check-flat-timing equiv-tile hold-table tile-bench
+	check-ir check-flat-timing equiv-tile hold-table tile-bench mutant-proofs
 
 # Netlists of the layouts. No rule here names a file that the flow builds, so a check
 # never starts a layout stage; a netlist is written again when its DEF is newer or
@@ -162,6 +162,11 @@ check-flat-timing:
 	exit $$status
 
 # Equivalence of the tile at the end of the CI flow with its RTL
+# Mutants of the arithmetic that no input can reveal, each proved equal to the RTL, with
+# controls that must fail (the verification document, Mutants)
+mutant-proofs:
+	@$(MUTANT_PROOFS_RUN)
+
 # The tile alone against the model's vectors, with garbage on its inputs while it is idle
 # and a check that its results hold while res_valid is low
 tile-bench:
