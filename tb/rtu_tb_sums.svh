@@ -154,10 +154,100 @@
         end
   endtask
 
+  // The carry test of the error lane's bound sum B01 + (B2 + A) at its edge: the
+  // significands and the lost bit of the smaller term add up to 2,047 or 2,048, so the
+  // lost bit alone decides whether the sum moves to the next binade. Such sums need
+  // nonzero incoming error terms, so a nested transform first gives the slot error
+  // terms near 0.5 (products of 2^20 that cancel), and a level-0 transform is then
+  // searched whose terms m_j e_j meet the edge on one coordinate. Four copies in a row
+  // deal that coordinate to every tile of its parity.
+  function automatic bit bound_sum_edge(logic [15:0] a, logic [15:0] b);
+    logic [4:0] a_exponent;
+    logic [4:0] b_exponent;
+    logic [10:0] larger;
+    logic [10:0] smaller;
+    int distance;
+    logic [11:0] aligned;
+    logic lost;
+    if (a[14:10] == 5'd31 || b[14:10] == 5'd31)
+      return 1'b0;
+    a_exponent = (a[14:10] == 5'd0) ? 5'd1 : a[14:10];
+    b_exponent = (b[14:10] == 5'd0) ? 5'd1 : b[14:10];
+    if (a_exponent >= b_exponent) begin
+      larger = {a[14:10] != 5'd0, a[9:0]};
+      smaller = {b[14:10] != 5'd0, b[9:0]};
+      distance = int'(a_exponent) - int'(b_exponent);
+    end else begin
+      larger = {b[14:10] != 5'd0, b[9:0]};
+      smaller = {a[14:10] != 5'd0, a[9:0]};
+      distance = int'(b_exponent) - int'(a_exponent);
+    end
+    aligned = (distance >= 11) ? 12'd0 : 12'(smaller >> distance);
+    lost = (distance >= 11) ? (smaller != 0) : ((smaller & ~(11'h7ff << distance)) != 0);
+    return ((12'(larger) + aligned + 12'(lost)) >= 12'd2048) != ((12'(larger) + aligned + 12'(!lost)) >= 12'd2048);
+  endfunction
+
+  task automatic bound_sum_cases(int per_coordinate);
+    logic [63:0] state;
+    logic [31:0] big;
+    logic [RAY_W-1:0] ray;
+    logic [MATRIX_W-1:0] first;
+    logic [255:0] carried;
+    state = 64'h2b7e151628aed2a6;
+    big = 32'h44800000;
+    ray = ray_from(big, big, big, big, big, big);
+    first = matrix_from_rows(big, {1'b1, big[30:0]}, 32'h0, 32'h3f800000,
+                             big, {1'b1, big[30:0]}, 32'h0, 32'h3fa00000,
+                             big, {1'b1, big[30:0]}, 32'h0, 32'h3fc00000);
+    carried = transform(first, {{ERR_W{1'b0}}, ray});
+    for (int c = 0; c < 6; c++) begin
+      int found;
+      int tries;
+      found = 0;
+      tries = 0;
+      while (found < per_coordinate && tries < 200000) begin
+        logic [31:0] m [3];
+        logic [15:0] e [3];
+        logic [31:0] row_entries [12];
+        logic [MATRIX_W-1:0] second;
+        longint due;
+        tries++;
+        for (int j = 0; j < 3; j++) begin
+          state = state * 64'd6364136223846793005 + 64'd1442695040888963407;
+          m[j] = {state[63], 8'(125 + int'(state[62:61])), state[60:38]};
+          e[j] = (c < 3) ? carried[192+16*j +: 16] : carried[240 +: 16];
+        end
+        if (state[37])
+          m[1] = 32'h0;
+        if (!bound_sum_edge(half_sum(error_product(m[0], e[0]), error_product(m[1], e[1])),
+                            half_sum(error_product(m[2], e[2]), 16'h0001)))
+          continue;
+        for (int k = 0; k < 12; k++)
+          row_entries[k] = 32'h0;
+        for (int j = 0; j < 3; j++)
+          row_entries[4*(c % 3) + j] = m[j];
+        second = {row_entries[11], row_entries[10], row_entries[9], row_entries[8], row_entries[7], row_entries[6],
+                  row_entries[5], row_entries[4], row_entries[3], row_entries[2], row_entries[1], row_entries[0]};
+        due = cycle + 2;
+        push_dispatch(special_slot, ray, due);
+        push_handoff(special_slot, 1, first, due + 1);
+        for (int k = 0; k < 4; k++)
+          push_handoff(special_slot, 0, second, due + 2 + k);
+        special_slot = (special_slot + 1) % SLOTS;
+        found++;
+        if (handoff_queue.size() > 64)
+          wait (handoff_queue.size() < 16);
+      end
+      if (found < per_coordinate)
+        fail($sformatf("bound sum edge: %0d of %0d cases found for coordinate %0d", found, per_coordinate, c));
+    end
+  endtask
+
   task automatic sum_cases();
     sum_far_cases();
     sum_near_cases();
     sum_encoding_cases();
     sum_tail_cases();
     sum_compare_cases();
+    bound_sum_cases(4);
   endtask
