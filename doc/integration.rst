@@ -358,9 +358,11 @@ Open items
   estimates (see Memory views).
 - Sign-off's DRC judges a sample of windows (180 of the top's 896, 36 of the tile's
   49). A second draw of each passed on the release layout (``runs/18-review-draws.rst``).
-- The second and third draws of sign-off's mutants catch 25 of the top's 30 (83.3%,
-  under the 85% bar) and 27 of the tile's 30. The survivors are listed in the
-  verification document (Mutants) and have no test yet.
+- Sign-off's mutant draws with ``--seed 2`` to ``--seed 6`` all reach the bars, and 15
+  of their survivors remain. Five are proved equal to the RTL and the rest are argued,
+  in the verification document (Mutants). Two of them, in the operand deal, change
+  ``bt_ray`` and ``bt_err`` inside a core reset that meets a stalled pipeline, where
+  those outputs are undefined.
 - The top's setup slack is 9.1 ps and rests on the post-route repair's own tighter
   bounds (``constraints/rtu_top.eco.sdc``), and its VSS drop at peak is 1.939% of its
   2.0% share.

@@ -98,7 +98,7 @@ older job further down the tile. The tile's results follow the same rule at its 
 ``res_value`` and ``res_error`` read zero from a tile reset to the first result, and
 after that change only at an edge after which ``res_valid`` is high. While
 ``res_valid`` is low they hold the last result, so the result wires to the merge stay
-quiet between jobs. The bench checks this at every tile in every cycle.
+quiet between jobs. The tile bench checks this in every cycle.
 
 Flow control
 ------------

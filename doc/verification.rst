@@ -29,6 +29,9 @@ make target                  measures                          limit
                              eight positions                   at 1.25 times peak power
 ``check-flat-timing``        setup and hold, both levels flat  no negative slack
 ``equiv-tile``               placed tile against its RTL       proved equal
+``tile-bench``               the tile alone against the        every result as the model's,
+                             model's vectors                   results held while not valid
+``mutant-proofs``            mutants that no input reveals     proved equal, controls unequal
 ===========================  ================================  =================================
 
 Testbench
@@ -54,19 +57,41 @@ run                                       what it does
                                           dispatches to one slot under level-0 reads
 ``+test=special +seed=4``                 signed zeros, infinities, NaNs, subnormals, extreme
                                           exponents and ties, products exactly halfway
-                                          between two values, then the model's vectors
+                                          between two values, then the model's vectors, then
+                                          the directed arithmetic cases below
 ``+test=reset +seed=5 +pclk_ns=9.973``    each reset alone in traffic and during a BIST run,
-                                          with an access in the first cycle after it
-``+test=bist +seed=6``                    BIST from idle, during traffic and behind a stalled
-                                          output, with its counters, a snapshot in traffic
-                                          and the timing of ``BIST_DONE``
+                                          with an access in the first cycle after it, and
+                                          an APB reset inside an access phase
+``+test=bist +seed=6``                    BIST from idle, during traffic and behind stalls of
+                                          60 and 64 cycles, with its start latency, its
+                                          counters, a snapshot in traffic and the timing of
+                                          ``BIST_DONE``
 ``+test=bist_fault +seed=7 ...``          a stuck bit in bank 2 fails that bank alone
 ``+test=short_reset +seed=8``             core resets shorter than a ``pclk`` cycle just
                                           after a start
 ``+test=short_reset +seed=11 ...``        the same with another ``pclk`` period and phase
 ``+test=random +seed=9``, ``seed=10``     mixed traffic over a few slots, with gaps and
                                           different receivers
+``+test=traffic +seed=12``                256 dispatches back to back into an idle unit, reads
+                                          of each bank behind one to three buffered writes,
+                                          and the operand deal after every stall pattern
 ========================================  ===================================================
+
+The directed arithmetic cases of ``special`` reach every tile and product lane, since
+two transforms in a row deal each coordinate to every tile:
+
+- products at and beside both rounding points of the multiplier (bit 24 for products of
+  2 and more, bit 23 below), products just under 2 that round into the next binade, and
+  66 pairs that expose every carry of the reduction tree that 36,000 random and near-tie
+  products exposed;
+- additions on the far path at every alignment distance up to 28 with the sticky bit at
+  the edge, cancellation to every leading-zero count, exponent fields and NaN fractions
+  with single bits set at every adder input, and subnormal translations;
+- error tails with a single low significand bit and sums one unit below the next
+  binade of P, and ties and near ties among the magnitudes that the tile compares.
+
+Every register read of a counter is made twice, five ``pclk`` edges apart, so that a held
+bit that changes without a snapshot shows.
 
 In every run, a monitor checks that ``bt_ray`` and ``bt_err`` read zero from the end of
 each core reset until the first output.
@@ -104,36 +129,104 @@ becomes 17
 opens on every advance
 =======================================  ====================================  ===========================================
 
-Further draws (``--seed 2`` and ``--seed 3``, run 18) found mutants that the bench does
-not catch. The top's second and third draws are each caught at 25 of 30 (83.3%), under
-the 85% bar; the tile's at 27 of 30. None of these survivors has a check yet, and none
-is shown to be equivalent. Those of the second draw:
+Further draws
+~~~~~~~~~~~~~
 
-=======================================  ==================================================
-mutant                                   where
-=======================================  ==================================================
-``rtu_err_tail.sv:35``, bit 5 of the     ``dropped_mask`` of the error tail
-all-ones constant inverted
-``rtu_operand.sv:54``, bit 1 of          the operand dealer's rotation
-``deal_rotation - 1`` stuck at 0
-``rtu_fp32_mul.sv:90``, bit 2 of the     a partial product row of the multiplier
-row shift constant inverted
-``rtu_fp32_mul.sv:109``, ``level_2``     the multiplier's compressor tree
-bit 158 stuck at 0
-``rtu_err_round.sv:50``,                 the zero test of the error lane's rounding
-``significand[4]`` stuck at 0
-``rtu_fp32_add.sv:172``, ``far_zero``    the adder's far path for a zero sum
-stuck at 0
-``rtu_fp32_mul.sv:148``, the OR in       the multiplier's round-up at bit 24
-``round_high`` stuck at 1
-``rtu_fp32_add.sv:179``, bit 1 of        the adder's near-path normalization count
-``24 - bit_index`` inverted
-``rtu_tile.sv:103``, ``stage_valid[5]``  the enable of the clock gate behind it
-stuck at 1                               (control)
-=======================================  ==================================================
+``--seed`` draws another sample. Before the directed cases of run 19, the draws with
+``--seed 2`` to ``--seed 6`` left 42 survivors over both levels, and the top's draws 2
+and 3 were caught at 25 of 30, under the bar. With the directed cases every draw of both
+levels reaches the bars:
 
-The third draw's survivors are listed in ``runs/18-review-draws.rst``; the multiplier's
-sticky zero terms (``rtu_fp32_mul.sv:142``) survive there twice more.
+==========  =====  =====================  =====================  =====================  =====================
+level       seed   all, before            all, after             control, before        control, after
+==========  =====  =====================  =====================  =====================  =====================
+rtu_top     2      **25 of 30**           28 of 30               20 of 20               20 of 20
+rtu_top     3      **25 of 30**           29 of 30               18 of 20               19 of 20
+rtu_top     4      27 of 30               30 of 30               17 of 20               18 of 20
+rtu_top     5      26 of 30               28 of 30               17 of 20               19 of 20
+rtu_top     6      27 of 30               29 of 30               19 of 20               20 of 20
+rtu_tile    2      27 of 30               29 of 30               19 of 20               20 of 20
+rtu_tile    3      27 of 30               29 of 30               20 of 20               20 of 20
+rtu_tile    4      29 of 30               30 of 30               20 of 20               20 of 20
+rtu_tile    5      29 of 30               30 of 30               19 of 20               19 of 20
+rtu_tile    6      29 of 30               30 of 30               18 of 20               18 of 20
+==========  =====  =====================  =====================  =====================  =====================
+
+Run 19 (``runs/19-bench-draws.rst``) lists every survivor of those draws before the
+cases, with its verdict in the same draw after them, the run that catches it and the
+first error line of that run on the mutated design. Each of the survivors below is
+caught by none of the runs. They change no output, or only outputs that the interface
+leaves undefined, and each is marked as proved or as argued.
+
+========================================  =====================================================  ==========
+mutant                                    why no run can catch it                                status
+========================================  =====================================================  ==========
+``rtu_fp32_mul.sv:130``, ``sum_row[1]``   nothing carries out of bit 1 of the low sum:           proved
+stuck at 0 in the low sum                 ``carry_row[0]`` is 0, and so is ``carry_row[1]``,
+                                          because bit 0 of rows 1 and 2 is a shifted carry.
+                                          Bit 1 itself is never read.
+``rtu_fp32_mul.sv:172``, bit 1 of the     bits 47 to 24 of a product below 2^48 - 2^25 + 1 are   proved,
+upper branch's exponent step stuck at 0   at most 0xFFFFFE, so rounding never carries out of     with the
+                                          the top and that branch always takes the step of 1     step below
+``rtu_err_round.sv:50``,                  the significand from the error product is 0 or has     proved,
+``significand[4]`` left out of the zero   bit 21 set, because both factors are 0 or between      with the
+test                                      0x400 and 0x7FF                                        step below
+``rtu_err_product.sv:71``, the infinity   it matters only at exponent field 0xFE with a nonzero  proved,
+test reads exponent field 0xFE            term, where the exponent is at least 103 and the       with the
+                                          rounding gives 0x7c00 either way; a zero term wins     step below
+                                          in both
+``rtu_fp32_add.sv:172``, ``far_zero``     a zero larger significand on the far path means        proved,
+stuck at 0                                equal signs and both exponent fields 0, where the      with the
+                                          general path gives the same signed zero                step below
+``rtu_operand.sv:54``, the deal           dealing and merging use the same rotation and the      argued;
+rotation (``--seed 2`` bit 1 of the       tiles are identical, so results and timing are the     a port
+step, ``--seed 5`` bit 0 of the           same. A core reset that meets a stalled pipeline       differs
+register, both stuck at 0)                shifts the delay line while the tiles hold, and for    inside a
+                                          one or two edges inside that reset, with               reset
+                                          ``bt_valid`` low, ``bt_ray`` and ``bt_err`` show
+                                          other stale words. The interface defines them only
+                                          from the end of a reset, so no check reads them
+                                          there.
+``rtu_bank_arbiter.sv:101``,              bank 3 is enabled in idle cycles and reads the         argued
+``bank_enable[3]`` stuck at 1             buffer's address. The memory is unchanged, and the
+                                          read word is used only at the edge after a read
+                                          grant, or in reset, where it is overwritten.
+``rtu_intake.sv:303``, ``empty`` ignores  ``empty`` feeds only the BIST's idle test. A dispatch  argued
+the dispatch skid                         in the skid leaves in the same cycle when all else is
+                                          idle, and once the BIST holds the ports no dispatch
+                                          can enter before its drain count ends.
+``rtu_apb_regs.sv:174``,                  the start pulse would differ only at the first edge    argued
+``!bist_running`` stuck at 1              of a request while the BIST runs, and a request is
+                                          accepted only with draining, running and the
+                                          acknowledge all seen low
+``rtu_mbist.sv:222``, ``access_q`` high   the memories see the BIST's select only while it       argued
+out of reset                              runs, so only two reads are added, whose words are
+                                          overwritten or equal
+``rtu_mbist.sv:194``, ``done_q`` not      ``done_q`` differs only while draining or running is   argued
+cleared at a start                        high, and the register side reads it only with both
+                                          low, through the same synchronizer flops
+``rtu_tile.sv:100`` and ``:103``, the     an earlier stage loads on an invalid cycle, but each   argued
+clock gates of edges 3, 4 and 6 open on   stage loads only from the one before it, and the
+every advance (``op_valid`` or            output register loads only behind a valid job, so the
+``stage_valid[3]``, ``[5]`` stuck at 1)   ports never see it. Sign-off set the same change
+                                          aside in other draws as showing only when the gate's
+                                          test pin rises.
+========================================  =====================================================  ==========
+
+``make mutant-proofs`` (``tools/mutant_proofs.sh``) proves the first five with the
+equivalence tool, each mutated module against the original, and checks that three
+controls (the multiplier's round-up cut to ``low[23]`` on the clocked and the transparent
+module, and the error lane's zero test without its top bit) are found unequal. The low
+sum mutant is proved on the module as it is, from two ticks of each clock. The other four
+are proved on copies whose pipeline registers are transparent, because the tool finds
+no relation between the registers of the clocked modules (it gives no answer). That
+covers every state the module reaches once each stage has loaded. The step from there
+to the clocked module is an argument: every stage's registers load together from the
+stage before, and the tile opens every stage's clock gate during reset. The operand
+deal is the one survivor that an input can reveal, and only in values that the
+interface leaves undefined. The others are argued and not proved, because each changes
+an output of its own module, and a proof would need the register side, the BIST and the
+intake together across both clocks.
 
 The error-tail constant is used only when the sum overflows while P has a zero exponent
 field. P is at least T1 = up16(2^-21 M) and ``|r|`` is at most 4M, so R = 2^-24 ``|r|`` is at most

@@ -53,6 +53,9 @@ run   what                         stage         WNS ps  TNS ps  hold    overflo
 17    release 1.0, top sign-off    sign-off      +9.1    0       +11.8   n/a       0    7,652
 17    release 1.0, flat timing     checks        +7.5    0       +8.3    n/a       n/a  n/a
 18    review draws, DRC, mutants   sign-off      n/a     n/a     n/a     n/a       0    n/a
+19    mutant draws, directed cases sign-off      n/a     n/a     n/a     n/a       n/a  n/a
+19    release 1.1, tile sign-off   sign-off      +23.7   0       +11.2   n/a       0    2,558
+19    release 1.1, top sign-off    sign-off      +9.1    0       +11.8   n/a       0    7,652
 ====  ===========================  ============  ======  ======  ======  ========  ===  ============
 
 The WNS of run 01 is the synthesis tool's own estimate of the layout. The top's area

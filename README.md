@@ -16,15 +16,17 @@ The routed tile, the placed top and an IR map of each tile row and rail are in
 
 ## Status
 
-**Release 1.0 is commit d2a4991.** In a fresh clone of that commit, with an empty HOME
+**Release 1.1 is commit aaa38ba.** In a fresh clone of that commit, with an empty HOME
 and an empty build folder, `make signoff` rebuilt both levels, gave **SIGNOFF PASS** for
 `rtu_tile` and for `rtu_top` with `--release` (nothing open, every recorded figure within
 2% of `runs/signoff.csv`), passed every own check and wrote the hand-off views, in
-71 minutes (`runs/17-release-1.0.rst`). Both modes (`func`, `shift`) are signed off at
-the slow, typical and fast corners, with the outline goals (`die_area_um2`) met. The
-release run rebuilt the same DEF at both levels as run 16 (`runs/16-flat-timing.rst`),
-and the figures below are that run's (excerpts in `runs/excerpts/`). The RTL is frozen
-at commit e33213e (see the specification, RTL freeze).
+68 minutes (`runs/19-bench-draws.rst`). Release 1.1 changes only the bench, its tile
+check and the documents: its DEFs equal those of release 1.0 (commit d2a4991,
+`runs/17-release-1.0.rst`) byte for byte at both levels, so the layout figures below are
+still those of run 16 (`runs/16-flat-timing.rst`, excerpts in `runs/excerpts/`). Both
+modes (`func`, `shift`) are signed off at the slow, typical and fast corners, with the
+outline goals (`die_area_um2`) met. The RTL is frozen at commit e33213e (see the
+specification, RTL freeze).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -44,7 +46,7 @@ at commit e33213e (see the specification, RTL freeze).
 | cells, all levels | about 222,000 (plan) | 207,994 (8 x 17,972 in rtu_tile + 64,218 of rtu_top's own) | `checks/cell_count.py` |
 | hold buffers | none | tile 1,346 (run 14: 2,246), top 6,853 (run 14: 12,273) | `checks/hold_buffers.tcl` |
 | coverage, lines and branches | 90% | 99.6% / 98.0% | sign-off `coverage` |
-| mutants, all and control | 85% and 70% | top 30 of 30, 20 of 20; tile 29 of 30, 19 of 20 | sign-off `mutants` |
+| mutants, all and control | 26 of 30 and 14 of 20 | sign-off's draw: top 30 of 30, 20 of 20; tile 29 of 30, 19 of 20. Draws `--seed 2` to `6`: top 28 to 30 of 30, 18 to 20 of 20; tile 29 to 30 of 30, 18 to 20 of 20 (run 19) | sign-off `mutants` |
 | scan shift, all 36 chains | every bit out at the chain's length | pass on the final netlists; 35 `clk` chains of 680 or 681 flops, so 681 shift cycles a pattern load | `checks/scan_chains.py` |
 | control outputs after reset, four states | never unknown | pass on RTL and netlists | `tb/rtu_xcheck_tb.sv` |
 | DRC and LVS | no rule beyond a stock block's | pass at both levels | sign-off `drc`, `lvs` |
@@ -59,11 +61,17 @@ Open and noted:
 - Sign-off's lock check compares `signoff/*.limits.toml` with the locked limits, which
   a fresh clone does not carry, so it read N/A in the release run. It passed in the
   sign-off runs of run 16 and run 15.
-- **The bench misses the mutant bar on other draws**: with `--seed 2` and `--seed 3`,
-  sign-off's mutant sample of the top is caught at 25 of 30 (83.3%, bar 85%) both
-  times, and the tile's at 27 of 30 (passing). Most survivors sit in the multiplier's
-  and adder's rounding and sticky logic (`runs/18-review-draws.rst`). Release 1.0 passes
-  on sign-off's own draw; none of these survivors has a test yet.
+- Fifteen mutants of sign-off's draws with `--seed 2` to `--seed 6` still survive, every
+  draw reaching the bars. `make mutant-proofs` proves five of them equal to the RTL
+  (four on copies with transparent pipeline registers, the step back to the clocked
+  module argued). Nine are argued only. The operand deal's rotation (two draws) shows at
+  `bt_ray` and `bt_err` inside a core reset that meets a stalled pipeline, where the
+  interface leaves them undefined, so no check reads them there (`doc/verification.rst`,
+  Mutants, and `runs/19-bench-draws.rst`).
+- Two bench checks pin figures that the interface document does not give: `lh_ready`
+  low at the sixth `clk` edge after a BIST start, and the ports open 1,286 edges after
+  the last output behind a stall. Ten carry terms of the multiplier's tree are never
+  exposed by the directed products and are not proved redundant.
 - Sign-off's DRC runs on a sample of windows (180 of the top's 896 and 36 of the tile's
   49 a run). A second draw of each passed on the release layout (run 18).
 - About 3,900 of the top's hold buffers sit on scan links where a chain passes between
@@ -91,6 +99,8 @@ Open and noted:
 | `make handoff` | databases, DEF, GDS, LEF, Liberty, netlists, SPEF per corner, SDCs, IR maps, BIST runs, scan tables and a MANIFEST in `build/handoff` |
 | `make doc-images` | the layout pictures in `doc/images` |
 | `make checks` | the own checks beside sign-off (run with `-k`) |
+| `make tile-bench` | the tile alone against the model's vectors |
+| `make mutant-proofs` | equivalence proofs of the mutants that no input reveals |
 
 The project needs the sign-off command `signoff` (configurations in `signoff/`), the
 ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, OpenROAD, KLayout, Verilator
