@@ -5,3 +5,11 @@ set layout_case_port_repair {-case_ports}
 
 # The extraction goes to the timer without a coupling list.
 set layout_extract_options {-for_timing}
+
+# laypnr's repairs also buffer against crosstalk: every net into or over a hardened
+# block gets sharper edges. Where a level turns crosstalk repair off, this does it.
+set layout_crosstalk_repair_off {set_signoff_parts -noise_cures 0}
+
+# Routing layers of single nets: the command, to which the flow adds the layer range and
+# the nets
+set layout_net_layers {set_net_routing -layers}
