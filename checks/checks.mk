@@ -18,11 +18,11 @@ TOP_SIGNOFF ?= build/signoff/rtu_top
 need = @for file in $(2); do test -f $$file || { echo "$(1): FAIL, missing: $$file"; exit 1; }; done
 
 .PHONY: checks check-slvt check-cell-count check-floorplan-targets check-clock-tree check-xcheck \
-	check-scan check-ir check-tile-ir check-flat-timing equiv-tile hold-table tile-bench mutant-proofs
+	check-scan check-ir check-tile-ir check-flat-timing equiv-tile hold-table tile-bench mutant-proofs census
 
 # With -k every check runs, whatever the others give.
 checks: check-slvt check-cell-count check-floorplan-targets check-clock-tree check-xcheck check-scan \
-	check-ir check-flat-timing equiv-tile hold-table tile-bench mutant-proofs
+	check-ir check-flat-timing equiv-tile hold-table tile-bench mutant-proofs census
 
 # Netlists of the layouts. No rule here names a file that the flow builds, so a check
 # never starts a layout stage; a netlist is written again when its DEF is newer or
@@ -193,3 +193,12 @@ hold-table:
 	  awk -F '\t' '{ printf "hold buffers %s, %s: %s\n", $$1, $$2, $$3 }' $(CHECKS)/hold/$$level.tsv; \
 	done; \
 	exit $$status
+
+# The top's own cells by class and net group, with sign-off's power of each group at the
+# workload's activity, from the instance table of the top's sign-off run on the same DEF
+census: $(CHECKS)/netlist/rtu_top.v
+	$(call need,census,$(TOP_SIGNOFF)/power/instances.tsv $(TILE_LEF))
+	@$(SAME_DEF) $(TOP_SIGNOFF)/layout/final.def $(TOP_DEF) \
+	  || { echo "census: FAIL, sign-off of the top did not read $(TOP_DEF)"; exit 1; }
+	@python3 checks/census.py $< $(CHECK_KIT_LEFS) $(TILE_LEF) --power $(TOP_SIGNOFF)/power/instances.tsv \
+	  --out $(CHECKS)/census.tsv
