@@ -93,8 +93,10 @@ check-xcheck: $(CHECKS)/cells/asap7_cells.v
 	exit $$status
 
 # Scan shift through every chain of the tile alone and of the top with its tiles, where a
-# chain can run through a tile and on through the top's flops. The chain table (clock,
-# ports, length, inversion) is left in $(CHECKS)/scan/LEVEL_chains.txt.
+# chain can run through a tile and on through the top's flops and lock-up latches. A
+# lock-up latch must be a DLL on the same clock branch as the flop ahead of it. The chain
+# table (clock, ports, length, latches, crossings between branches without a latch,
+# inversion) is left in $(CHECKS)/scan/LEVEL_chains.txt.
 check-scan: $(NETLISTS) $(CHECKS)/cells/asap7_cells.v
 	@mkdir -p $(CHECKS)/scan
 	@status=0; \

@@ -10,6 +10,11 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7")
 INVERTER = re.compile(r"^INVx\w*_ASAP7")
 CLOCK_GATE = re.compile(r"^ICGx\w*_ASAP7")
+# A lock-up latch passes the bit on half a cycle after the flop ahead of it has taken it,
+# so it adds no stage. Only a latch transparent while the clock is low (DLL) does that
+# behind a rising-edge flop.
+LATCH = re.compile(r"^D[LH]Lx\d+_ASAP7")
+LOCKUP = re.compile(r"^DLLx\d+_ASAP7")
 CHECKED_BITS = 64
 MAX_DEPTH = 32
 # The chains of one clock share its flops evenly; more than this off their mean fails.
@@ -41,11 +46,13 @@ class Chains:
             if match:
                 self.outputs[find(right)] = int(match.group(1))
         self.clock_drivers = {}
+        self.gates = {}
         for master, name, pins in design.instances:
             if (BUFFER.match(master) or INVERTER.match(master)) and "Y" in pins:
                 self.clock_drivers[find(pins["Y"])] = pins.get("A")
             elif CLOCK_GATE.match(master) and "GCLK" in pins:
                 self.clock_drivers[find(pins["GCLK"])] = pins.get("CLK")
+                self.gates[find(pins["GCLK"])] = name
         self.ports = set(design.ports)
 
     def clock(self, net):
@@ -54,6 +61,19 @@ class Chains:
             net = self.find(net)
             if net in self.ports:
                 return net
+            if net not in self.clock_drivers or self.clock_drivers[net] is None:
+                return None
+            net = self.clock_drivers[net]
+        return None
+
+    def branch(self, net):
+        """The clock gate or input port whose branch of the tree drives a clock net."""
+        for _ in range(MAX_DEPTH * 4):
+            net = self.find(net)
+            if net in self.ports:
+                return net
+            if net in self.gates:
+                return self.gates[net]
             if net not in self.clock_drivers or self.clock_drivers[net] is None:
                 return None
             net = self.clock_drivers[net]
@@ -75,6 +95,8 @@ class Chains:
                     master, name, pins = self.design.instances[index]
                     if SCAN_FLOP.match(master) and pin == "SI":
                         found.append(("flop", index, inversions))
+                    elif LATCH.match(master) and pin == "D":
+                        found.append(("latch", index, inversions))
                     elif master == self.tile_name and pin.startswith("scan_in["):
                         found.append(("tile", (index, int(pin[8:-1])), inversions))
                     elif BUFFER.match(master) and pin == "A":
@@ -85,20 +107,24 @@ class Chains:
         return found
 
     def describe(self, kind, where):
-        if kind == "flop":
-            return f"flop {self.design.instances[where][1]}"
+        if kind in ("flop", "latch"):
+            return f"{kind} {self.design.instances[where][1]}"
         if kind == "tile":
             return f"{self.design.instances[where[0]][1]}/scan_in[{where[1]}]"
         return f"scan_out[{where}]"
 
     def trace(self, chain):
-        """scan_in[chain] to scan_out[chain]: its length, inversions, clocks and the tile chains on the way.
+        """scan_in[chain] to scan_out[chain]: its length, inversions, clocks, lock-up latches and the tile chains on the way.
 
-        SDFH has only QN, so every flop inverts.
+        SDFH has only QN, so every flop inverts. Crossings count the places where the
+        chain passes from one branch of the clock tree to another between two of this
+        level's flops with no lock-up latch between them.
         """
         net = f"scan_in[{chain}]"
-        result = {"length": 0, "inversions": 0, "clocks": set(), "tiles": [], "flops": 0}
+        result = {"length": 0, "inversions": 0, "clocks": set(), "tiles": [], "flops": 0, "latches": 0, "crossings": 0}
         seen = set()
+        launch = None
+        latched = False
         while True:
             found = self.stages(net)
             kinds = {(kind, str(where)) for kind, where, _ in found}
@@ -115,14 +141,33 @@ class Chains:
             if where in seen:
                 raise ValueError(f"chain {chain} loops")
             seen.add(where)
-            pins = self.design.instances[where if kind == "flop" else where[0]][2]
-            if kind == "flop":
+            master, name, pins = self.design.instances[where if kind != "tile" else where[0]]
+            if kind == "latch":
+                if not LOCKUP.match(master):
+                    raise ValueError(f"chain {chain} passes through {name}, a {master}, which is no lock-up latch")
+                if launch is None:
+                    raise ValueError(f"chain {chain} reaches lock-up latch {name} from no flop of {self.design.name}")
+                flop_name, flop_branch = launch
+                if self.branch(pins["CLK"]) != flop_branch:
+                    raise ValueError(f"chain {chain}: lock-up latch {name} is clocked from {self.branch(pins['CLK'])}, "
+                                     f"and flop {flop_name} ahead of it from {flop_branch}")
+                result["latches"] += 1
+                result["clocks"].add(self.clock(pins["CLK"]))
+                latched = True
+                net = pins["Q"]
+            elif kind == "flop":
                 result["length"] += 1
                 result["flops"] += 1
                 result["inversions"] += 1
                 result["clocks"].add(self.clock(pins["CLK"]))
+                branch = self.branch(pins["CLK"])
+                if launch is not None and branch != launch[1] and not latched:
+                    result["crossings"] += 1
+                launch = (name, branch)
+                latched = False
                 net = pins["QN"]
             else:
+                launch = None
                 index, tile_chain = where
                 inner = self.tile_chains[tile_chain]
                 result["length"] += inner["length"]
@@ -247,12 +292,16 @@ def main():
                 failures.append(f"chain {chain} has {result['length']} flops, more than {BALANCE:.0%} "
                                 f"off the mean of {mean:.1f} on {clock}")
 
-    print(f"{'chain':>5}  {'clock':<6} {'ports':<26} {'through':<24} {'top flops':>9} {'length':>6}  parity")
+    print(f"{'chain':>5}  {'clock':<6} {'ports':<26} {'through':<24} {'top flops':>9} {'length':>6}  "
+          f"{'latches':>7} {'crossings':>9}  parity")
     for chain, result in enumerate(chains):
         through = ", ".join(f"{name} chain {index} ({length})" for name, index, length in result["tiles"]) or "-"
         print(f"{chain:>5}  {'/'.join(sorted(map(str, result['clocks']))):<6} "
               f"{f'scan_in[{chain}] > scan_out[{chain}]':<26} {through:<24} {result['flops']:>9} "
-              f"{result['length']:>6}  {'inverting' if result['inversions'] else 'not inverting'}")
+              f"{result['length']:>6}  {result['latches']:>7} {result['crossings']:>9}  "
+              f"{'inverting' if result['inversions'] else 'not inverting'}")
+    print(f"lock-up latches: {sum(result['latches'] for result in chains)}, crossings between branches of the "
+          f"clock tree without one: {sum(result['crossings'] for result in chains)}")
     longest = max(result["length"] for result in chains)
     print(f"longest chain: {longest} flops, so {longest} shift cycles load a pattern")
     if failures:

@@ -259,19 +259,37 @@ The longest chain sets the shift cycles of every pattern load, and the unload of
 pattern overlaps the load of the next. A load takes 681 shift cycles, or 6.81 us at the
 10 ns shift clock. The segments are sized so that the 23,814 ``clk`` flops of the eight
 tiles and the top are shared evenly over the 35 ``clk`` chains, a flop left over going
-to the top's own chains first. The chains are stitched after global placement. The four
-segments of a tile take the top flops that lie nearest its ``scan_out`` pins and along
-the way from there to the scan ports on the north edge, and each segment runs in a lane
-from the pins towards the ports, so the scan wires stay short.
+to the top's own chains first. The chains are stitched after global placement.
+
+The top's chains follow the branches of the clock tree. Its flops are grouped by the
+clock gate that drives them, or by the free branch of ``clk``, and each segment or chain
+keeps to one group as far as its length allows. The four segments of a tile take the
+groups that lie nearest its ``scan_out`` pins and along the way from there to the scan
+ports on the north edge. Where a chain passes from one group to another, a lock-up latch
+stands between the last flop of the one and the first of the next:
+
+=========================  ==========================================================
+cell                       ``DLLx1_ASAP7_75t_L``, transparent while the clock is low
+name                       ``scan_lockup_N``
+clock                      the branch of the flop ahead of it
+count                      24, on 16 of the 35 ``clk`` chains (none on ``pclk``)
+=========================  ==========================================================
+
+A lock-up latch takes no shift cycle. It passes the bit on at the falling edge, so the
+flop behind it, on another branch of the tree, has half a shift period of hold margin
+(about 5 ns at the fast corner). Chain lengths in the table above count flops only.
 
 A segment follows the tile's chain rather than leading it, so each join is launched
 inside the tile. The tile's own tree and output path put about 170 ps between its clock
 pin and ``scan_out`` at the fast corner, which outlasts the later clock of the top flop
-that captures, so no join needs a lockup latch. The tile's chain lengths are a setting
-of the top's flow (``scan_segments``), so a change to the tile's flops must be carried
-there. ``make check-scan`` traces every chain on the final netlists, fails when a
-``clk`` chain is more than 5% off the mean or mixes clocks, and shifts 64 bits through
-each chain; it writes the chain table (chain, clock, ports, length, polarity) to
+that captures, so no join needs a lock-up latch. After routing the joins keep 41 ps of
+hold slack in shift mode at the fast corner. The tile's chain lengths are a setting of
+the top's flow (``scan_segments``), so a change to the tile's flops must be carried
+there. ``make check-scan`` traces every chain on the final netlists and shifts 64 bits
+through each. It fails when a ``clk`` chain is more than 5% off the mean or mixes
+clocks, or when a latch in a chain is no low-transparent lock-up latch on the branch of
+the flop ahead of it. It writes the chain table (chain, clock, ports, length, lock-up
+latches, crossings between branches without a latch, polarity) to
 ``build/checks/scan/rtu_top_chains.txt``, which the hand-off carries.
 
 Memory BIST
@@ -366,8 +384,9 @@ Open items
 - The top's setup slack is 9.1 ps and rests on the post-route repair's own tighter
   bounds (``constraints/rtu_top.eco.sdc``), and its VSS drop at peak is 1.939% of its
   2.0% share.
-- About 3,900 of the top's hold buffers sit on scan links between gated and free
-  branches of the clock tree.
+- The top has 3,440 hold buffers, 238 of them on scan links and 2,724 at the port
+  registers. The count off the scan links moves by a few hundred with each new clock
+  tree (the floorplan document, Clock tree).
 - Two tile mutants survive, and both are shown to be equivalent (the verification
   document, Mutants). The tile's equivalence rests on random simulation for 48 of its
   6,526 compare points.

@@ -69,6 +69,12 @@ what = "unread_input"
 names = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "reserved bits of the control word, the only writable register, ignored on write"
 
+# Lock-up latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes from one clock gate's flops to another's, transparent while clk is low and clocked from the branch of the flop ahead of each, so the bit crosses half a cycle later (flow/scan_stitch.tcl)"
+
 [[macro]]
 name = "rtu_tile"
 lef = "build/rtu_tile/views/rtu_tile.lef"
@@ -83,7 +89,7 @@ model = ["sim/fakeram7_64x256.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_in[35]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]", "scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[11]", "scan_out[12]", "scan_out[13]", "scan_out[14]", "scan_out[15]", "scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]", "scan_out[20]", "scan_out[21]", "scan_out[22]", "scan_out[23]", "scan_out[24]", "scan_out[25]", "scan_out[26]", "scan_out[27]", "scan_out[28]", "scan_out[29]", "scan_out[30]", "scan_out[31]", "scan_out[32]", "scan_out[33]", "scan_out[34]", "scan_out[35]"]
 stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan, and after placement the top's flops are stitched into its own chains and behind each tile chain, between the tile's scan_out pin and its port"
+reason = "scan flops replace the plain ones after the floorplan, and after placement the top's flops are stitched into its own chains and behind each tile chain, between the tile's scan_out pin and its port, with lock-up latches where a chain passes from one clock gate's flops to another's"
 
 # Peak power is the workload's sustained stream, a hand-off every cycle, so power and
 # IR take that window of the run. Bump feed points from flow/ir_top.tcl
