@@ -115,15 +115,26 @@ results reach the merge register 181 to 531 ps after the tile's clock
 
 The block's own outputs are timed at sign-off of the top against the mean clock arrival
 of the top's registers alone, while the block's mean also holds the tiles' 17,384
-registers. Flat timing sees them, and in run 15 its reference at the slow corner came
-22 ps earlier than the flow's; ``scan_out[2]``, at the end of a 276 um wire from bank 0's
-arbiter, missed its 300 ps functional-mode budget there by 19.6 ps while the flow read
-+11.6 ps. The post-route repair therefore also reads ``constraints/rtu_top.eco.sdc``,
-which gives every ``clk`` output of the top 30 ps more outside than its budget. The same
-file bounds every path into a tile 10 ps inside the layout's bounds (640 ps, 600 ps for
-``op_valid``): on the long operand broadcast the flow's extraction read 5 to 11 ps better
-than sign-off's. Neither sign-off nor flat timing reads the file
-(``runs/16-flat-timing.rst``).
+registers. Flat timing sees them. Both views take the register nearest that mean as the
+output's reference, and an output's required time at the slow corner counts from the
+reference's early arrival. On the release layout (SS) the numbers are:
+
+==================================  ==============  ============  ==============
+view                                mean arrival    reference     early arrival
+==================================  ==============  ============  ==============
+the flow and sign-off of the top    429.0 ps        top register  407.6 ps
+flat timing                         421.6 ps        tile register 389.6 ps
+==================================  ==============  ============  ==============
+
+The means differ by 7.4 ps. A top register is reached by cells and wires that all take
+the 5% early derate, so its early arrival is 0.95 of its latency. The tile register that
+flat timing picks stands 31.9 ps either side of its midpoint, against 21.5 ps for a top
+register, so its early arrival lies 18 ps before the top's reference in all. The
+post-route repair therefore reads ``constraints/rtu_top.eco.sdc``, which gives every
+``clk`` output of the top 18 ps more outside than its budget. Flat timing gives back
+part of that as common-path credit where the launching register shares the tree with
+the tile's reference, so the bound is safe rather than exact. Neither sign-off nor flat
+timing reads the file (``runs/16-flat-timing.rst``, ``runs/20-flow-correlation.rst``).
 
 Clock tree
 ~~~~~~~~~~
@@ -251,6 +262,55 @@ are more than the plan counted, because the placed design also carries the write
 buffers of the banks and every bus bit split by its repeaters.
 ``flow/global_route.tcl`` writes this table for each run.
 
+Operand broadcast
+~~~~~~~~~~~~~~~~~
+
+The operand register drives 640 bits (``op_matrix``, ``op_ray``, ``op_err``) into all
+eight tiles, because a tile takes any of the six coordinates in turn and so reads every
+field. Each bit therefore reaches four columns of tiles, 79.34 um apart, and in each
+column the pin of the south tile and the pin of the north tile, 130.4 um apart across the
+spine. Its shortest tree is about 240 um along the spine and 4 x 130 um across it.
+
+We weighed three ways to drive it.
+
+- Copies of the operand register by tile column, loaded in the same cycle. The crossing
+  of the spine stays, since a copy serves a south and a north tile, and the copies' inputs
+  would need the same trunk along the spine from the intake and the banks. It would add
+  1,920 flip-flops clocked every cycle and change the RTL, for no shorter wire.
+- A bundle to each tile of only the fields its coordinate reads. The coordinate of a tile
+  changes with every transform (the deal), so every tile needs every field.
+- A planned repeater tree a bit, placed by a script and left alone by the repairs. This
+  is what the layout does.
+
+``flow/broadcast.tcl`` finds the broadcast by query (the tiles' ``op_matrix``, ``op_ray``
+and ``op_err`` pins, traced back through buffers and inverters to the register), takes out
+what placement put on the way, and builds each bit as in the table. A tap stands straight
+over the bit's pins in its column. Any height between the two pins serves, so the taps
+are spread over the spine's height where no bank stands, by the fractional part of the
+bit's number times the golden ratio. Set in one band across the spine's middle, they drew
+a drop of 3.6% there (run 21). The root is an inverter
+where the register's output is inverted on the way (639 of the 640 bits). The trees'
+nets keep to M4 to M7, where a wire has about half the resistance of M2 and M3; the
+vertical runs go on M5 and M7 over the banks, which block only M1 to M4.
+
+=========================================  =========  ===============  =======  =====  =====  =====
+segment (farthest bit)                     cell       wire             load fF  cell   wire   slew
+                                                                                ps     ps     ps
+=========================================  =========  ===============  =======  =====  =====  =====
+root to the two inner taps                 INVx5      M6 84, M5 54     26.3     48     15     86
+inner tap to its pins and the outer tap    BUFx6f     M5 130, M6 79    40.0     85     9      104
+outer tap to its pins                      BUFx4f     M5 130           25.0     86     9      97
+=========================================  =========  ===============  =======  =====  =====  =====
+
+The figures are the slow corner's, from the kit's tables and its wire RC
+(``python3 flow/broadcast_plan.py $FLOW_HOME INVx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+BUFx4f_ASAP7_75t_R``). From the root's input to the farthest pin a bit takes 252 ps,
+so with the register's 84 ps it arrives about 340 ps after the clock, against the 650 ps
+that the port budgets give it, and every slew stays under a third of the 320 ps limit.
+The plan costs five repeaters a bit, 3,200 in all. Stronger cells (an INVx8 root and
+BUFx12f inner taps) take 195 ps, but the broadcast then drew 16.7 mW at the workload
+against 15.0 mW, with no path that needed the time (run 21).
+
 Pins
 ~~~~
 
@@ -294,10 +354,36 @@ the repairs.
 and taken in LVT before the tree is built. The long latency costs hold at the ports:
 with 5% derates on a 250 ps clock path at the fast corner and a minimum input delay of 0
 at the mean arrival, which the requirements leave to the neighbours, each input
-register needs about 40 ps. The scan links between the top's own flops need hold
-buffers too, where a chain passes from a gated branch of the tree to a free one (up to
-35 ps of skew in shift mode). Hold repair adds about 7,000 buffers in all, half of them
-on scan links.
+register needs about 40 ps.
+
+In shift mode every clock gate is open, but each gated branch still reaches its flops
+at its own insertion delay, up to 35 ps apart from the free branch. A scan link from
+one branch to another therefore needed hold buffers, and in release 1.1 about 3,900 of
+the top's 6,853 hold buffers sat on such links. The chains now follow the tree. The
+stitch groups the top's flops by the clock gate behind their clock pin (or the clock
+port for the free branch), and it takes the copied output gate's regions from the same
+3 by 2 grid as the tree step. A tile's segments and the top's own chains take whole
+groups as far as their lengths allow. Where a chain must pass into another group, a
+lock-up latch (``DLLx1_ASAP7_75t_L``, transparent while the clock is low) goes between
+the two flops. It is clocked from the launching flop's branch and placed beside that
+flop, so the bit leaves the latch at the falling edge and the receiving branch has half
+a shift period of hold margin. The top has 25 ``clk`` groups and 24 lock-up latches.
+After routing, 238 hold buffers are left on scan links (by ``make hold-table``) and the
+top has 3,440 in all. None stands ahead of a latch, and the latches give
+the flops behind them about 5 ns of hold slack in shift mode at the fast corner.
+
+The restitched layout gets another clock tree, and the hold buffers off the scan links
+follow the tree. Its registers' mean early arrival at the fast corner is 221 ps against
+230 ps, and the port registers, whose budgets count from that mean, take 2,724 buffers
+against 2,548. The same stitch with RVT latches gave a tree at 213 ps, 3,287 buffers at
+the ports and 3,604 in all, so a few hundred buffers either way are the tree's and not
+the chains'.
+
+Flops near the edge of a copy's region can move into the neighbouring copy when the
+placement is legalized, because the copies split the gate's loads by rank. In the
+current layout six links cross so without a latch, between copies of one gate whose
+arrivals differ by a few picoseconds, and the hold repair covers them with eight
+buffers.
 
 The operand register is held by a placement region in the 21.6 um gap between banks 1
 and 2, which is where the port budgets place it. Left free, the placer drew most of it

@@ -205,7 +205,11 @@ for {set round 1} {$round <= 2 && [llength $failing] > 0} {incr round} {
   if {[tcl::mathop::+ {*}[dict values $misses_after]] > 0} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   }
-  repair_timing -setup -setup_margin [expr {$route_setup_margin + ([info exists eco_setup_margin] ? $eco_setup_margin : 0)}]
+  if {[info exists eco_setup_target]} {
+    repair_timing -setup -setup_margin $eco_setup_target
+  } else {
+    repair_timing -setup -setup_margin [expr {$route_setup_margin + ([info exists eco_setup_margin] ? $eco_setup_margin : 0)}]
+  }
   repair_timing -hold -hold_margin $hold_margin
 
   # Only new, resized and moved cells may move: the rest is locked for the legaliser.

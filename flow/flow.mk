@@ -129,7 +129,7 @@ $(eval $(call stage,rtu_top,5_grid,grid_top,$(TOP_DIR)/4_taps.odb))
 $(eval $(call stage,rtu_top,6_scan,scan_swap,$(TOP_DIR)/5_grid.odb))
 $(eval $(call stage,rtu_top,7_gplace,global_place,$(TOP_DIR)/6_scan.odb))
 $(eval $(call stage,rtu_top,8_stitch,scan_stitch,$(TOP_DIR)/7_gplace.odb))
-$(eval $(call stage,rtu_top,9_place,place,$(TOP_DIR)/8_stitch.odb))
+$(eval $(call stage,rtu_top,9_place,place,$(TOP_DIR)/8_stitch.odb,flow/broadcast.tcl))
 $(eval $(call stage,rtu_top,ir,ir_top,$(TOP_DIR)/9_place.odb))
 $(eval $(call stage,rtu_top,groute,global_route,$(TOP_DIR)/9_place.odb))
 

@@ -77,6 +77,9 @@ foreach {layer resistance} $kit_upper_layer_resistance {
 }
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $kit_dont_use
+if {[info exists crosstalk_repair] && !$crosstalk_repair} {
+  {*}$layout_crosstalk_repair_off
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

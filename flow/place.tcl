@@ -2,6 +2,10 @@
 
 source flow/open.tcl
 
+if {[info exists broadcast_ports]} {
+  source flow/broadcast.tcl
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

@@ -48,7 +48,7 @@ set m7_tile_clearance 0.1
 set m8_strap {width 1.6 spacing 1.0 pitch 5.2 offset 0.3}
 set m9_strap {width 1.6 spacing 1.0 pitch 5.2 offset 0.3}
 set ram_m5_strap {width 0.312 pitch 5.4}
-set ram_m6_strap {width 0.288 pitch 15.6 offset 3.9}
+set ram_m6_strap {width 0.288 pitch 7.8 offset 3.9}
 set m8_m9_cut_pitch {0.114 0.114}
 set m6_m7_cut_pitch {0.34 0.08}
 
@@ -61,7 +61,10 @@ set bump_points_per_strap 3
 # Scan: the top's clk flops go into segments behind the tiles' 32 chains and into three
 # chains of their own, so that all 35 clk chains are about equally long; pclk keeps one
 # chain. The tile's chain lengths are those of its own stitch and must follow it.
+# Chains keep to the flops of one clock gate (one copy region for a copied gate), and a
+# lock-up latch joins two gates' flops where a chain must cross.
 set scan_segments {clk rtu_tile {543 543 543 544}}
+set scan_lockup_cell DLLx1_ASAP7_75t_L
 set scan_chains {
   clk {{scan_in[32] scan_out[32]} {scan_in[33] scan_out[33]} {scan_in[34] scan_out[34]}}
   pclk {{scan_in[35] scan_out[35]}}
@@ -78,7 +81,23 @@ set place_gap_regions {operand u_operand.* u_bank_1.u_ram u_bank_2.u_ram}
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# Operand broadcast: a root repeater at each bit's register and one tap repeater a tile
+# column over the bit's pins, sized in the floorplan document. With BUFx12f inner taps
+# and an INVx8 root the broadcast drew 16.7 mW at the workload, and with these 15.0.
+set broadcast_ports {op_matrix op_ray op_err}
+set broadcast_tile_master rtu_tile
+set broadcast_bank_master fakeram7_64x256
+set broadcast_root_cell BUFx6f_ASAP7_75t_R
+set broadcast_root_inverter INVx5_ASAP7_75t_R
+set broadcast_inner_cell BUFx6f_ASAP7_75t_R
+set broadcast_tap_cell BUFx4f_ASAP7_75t_R
+set broadcast_bank_clearance 2.16
+set broadcast_layers M4-M7
+
 # Repair after placement
+# No limit asks for crosstalk repair, and at the top it put a small buffer every 10 to
+# 15 um on each of the 648 operand wires into the tiles (run 21, census).
+set crosstalk_repair 0
 set slew_margin 10
 set cap_margin 10
 set setup_margin 0
@@ -100,26 +119,34 @@ set tree_memory_advance 50
 set tree_memory_stage 15
 # bt_ready opens the output register's clock gate within its 319 ps share, and with
 # its 265 flops behind it the gate stands 195 ps ahead of them in the tree. Copies over
-# a grid of 3 by 2 regions stand later, and LVT gates set up 17 ps sooner.
-set tree_gate_copies {u_merge.u_output_gate.u_icg 3 2 ICGx2_ASAP7_75t_L}
+# a grid of regions stand later, and LVT gates set up 17 ps sooner. With 3 by 2 copies
+# of 44 flops sign-off kept 4.8 to 9.4 ps on this path (run 21); 4 by 3 make them 22.
+set tree_gate_copies {u_merge.u_output_gate.u_icg 4 3 ICGx2_ASAP7_75t_L}
 # The builder left a BUFx2 on a long branch, which drove 12 fF at 94 ps of slew, and
 # six port registers behind it came 49 ps after the mean at sign-off.
 set tree_buffer_upsize {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set hold_margin 10
-set tree_setup_margin 5
+# Sign-off of the top is to keep 20 ps of setup (release 1.2's aim), and the flow read
+# the worst paths within about 5 ps of it.
+set tree_setup_margin 15
 
 # Post-route repair
-# In run 15 the repair stopped at +1.0 ps by the flow's extraction, and sign-off read
-# the same paths 2.7 ps short.
-set eco_setup_margin 5
-# The outputs and the paths into the tiles get more, for flat timing (see the SDC).
+# The routed top is extracted with the reach that read its worst paths closest to
+# sign-off (run 20); the tile keeps the release's.
+set extract_fitted 1
+# Sign-off is to keep 20 ps of setup at the top. With the fitted extraction the flow
+# reads 32 of the 50 worst paths within 3 ps of sign-off and the rest within 8 (run 20),
+# so the repair takes on every path under 20 ps and aims at 25.
+set eco_setup_margin 20
+set eco_setup_target 25
+# The outputs get more, for flat timing (see the SDC).
 set sdc_eco_extra constraints/rtu_top.eco.sdc
 
 # Routing
 # The top's buses and hold buffers need more of the tracks than the tile: at 0.25 the
 # global route after the tree overflowed by 1,574 tracks, at 0.10 by 24.
 set route_layer_adjustment 0.10
-set route_setup_margin 5
+set route_setup_margin 15
 
 # IR drop at the typical corner: each tile at its own estimate, each memory as the
 # specification takes it, the top's cells vectorless at the tile's input activity
