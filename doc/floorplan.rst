@@ -367,23 +367,23 @@ groups as far as their lengths allow. Where a chain must pass into another group
 lock-up latch (``DLLx1_ASAP7_75t_L``, transparent while the clock is low) goes between
 the two flops. It is clocked from the launching flop's branch and placed beside that
 flop, so the bit leaves the latch at the falling edge and the receiving branch has half
-a shift period of hold margin. The top has 25 ``clk`` groups and 24 lock-up latches.
-After routing, 238 hold buffers are left on scan links (by ``make hold-table``) and the
-top has 3,440 in all. None stands ahead of a latch, and the latches give
-the flops behind them about 5 ns of hold slack in shift mode at the fast corner.
+a shift period of hold margin. With the output gate copied 4 by 3, the top has 31 ``clk``
+groups and 30 lock-up latches on 16 chains. On the layout of release 1.1 the stitch alone
+took the hold buffers on scan links from 3,935 to 238; on release 1.2's layout 230 are
+left there (run 21).
 
-The restitched layout gets another clock tree, and the hold buffers off the scan links
-follow the tree. Its registers' mean early arrival at the fast corner is 221 ps against
-230 ps, and the port registers, whose budgets count from that mean, take 2,724 buffers
-against 2,548. The same stitch with RVT latches gave a tree at 213 ps, 3,287 buffers at
-the ports and 3,604 in all, so a few hundred buffers either way are the tree's and not
-the chains'.
+The hold buffers off the scan links follow the clock tree, and they moved by up to
+1,400 from one tree to the next in run 21 (4,664 to 6,047 in all). Most of them pad the
+input registers: an input's minimum delay is 0 at the registers' mean clock arrival, as
+the limits require, and at the fast corner the late capture clock and the early
+reference each carry a 5% derate on about 270 ps of tree, so an ``lh_matrix`` input needs
+about 70 ps. Freeing the kit's delay cells, a looser skew bound for the tree and hold
+repair at global route alone did not lower the count (run 21).
 
 Flops near the edge of a copy's region can move into the neighbouring copy when the
-placement is legalized, because the copies split the gate's loads by rank. In the
-current layout six links cross so without a latch, between copies of one gate whose
-arrivals differ by a few picoseconds, and the hold repair covers them with eight
-buffers.
+placement is legalized, because the copies split the gate's loads by rank. A few links
+then cross between copies of one gate without a latch; their arrivals differ by a few
+picoseconds, and the hold repair covers them.
 
 The operand register is held by a placement region in the 21.6 um gap between banks 1
 and 2, which is where the port budgets place it. Left free, the placer drew most of it
@@ -402,7 +402,7 @@ layer       shapes                                              where
 ==========  ==================================================  =====================
 M1, M2      rails on the rows                                   spine
 M5          0.312 um VDD/VSS straps every 2.7 um                banks
-M6          0.288 um straps, three a net across each bank       banks
+M6          0.288 um straps, six a net across each bank         banks
 M7          0.544 um straps every 10.8 um per net               spine only
 M8          1.6 um straps, 1.0 um apart, alternating            whole die
 M9          1.6 um straps, 1.0 um apart, alternating            whole die
@@ -418,8 +418,10 @@ next shape.
 The banks' supply rails are on M4 and run east to west. Their M5 straps run between the
 M7 straps, never under them: M5 and M7 run the same way, and where they overlap the
 stacked vias run the strap's whole length, so their M6 pads cut every M6 track of the
-spine's buses over the banks (``runs/04-top-spine.rst``). Three M6 straps a net join
-each bank's M5 to the M7 straps, at the cost of 5% of the M6 tracks over a bank. Every
+spine's buses over the banks (``runs/04-top-spine.rst``). Six M6 straps a net join
+each bank's M5 to the M7 straps, at the cost of 10% of the M6 tracks over a bank. With
+three, as in release 1.1, the worst VDD drop of a run with the planned broadcast sat at
+the banks' edges (1.99%); six took it to 1.78% (run 21). Every
 connect into M7, from the spine's rails as from the banks' M6, uses the cut pitch of
 0.34 by 0.08 um that the V6 spacing rule needs.
 

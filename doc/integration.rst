@@ -272,7 +272,7 @@ stands between the last flop of the one and the first of the next:
 cell                       ``DLLx1_ASAP7_75t_L``, transparent while the clock is low
 name                       ``scan_lockup_N``
 clock                      the branch of the flop ahead of it
-count                      24, on 16 of the 35 ``clk`` chains (none on ``pclk``)
+count                      30, on 16 of the 35 ``clk`` chains (none on ``pclk``)
 =========================  ==========================================================
 
 A lock-up latch takes no shift cycle. It passes the bit on at the falling edge, so the

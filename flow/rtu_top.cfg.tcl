@@ -48,7 +48,9 @@ set m7_tile_clearance 0.1
 set m8_strap {width 1.6 spacing 1.0 pitch 5.2 offset 0.3}
 set m9_strap {width 1.6 spacing 1.0 pitch 5.2 offset 0.3}
 set ram_m5_strap {width 0.312 pitch 5.4}
-set ram_m6_strap {width 0.288 pitch 7.8 offset 3.9}
+# Six M6 straps a net across each bank. At an offset of 3.9 the last VSS strap lay on the
+# bank's top edge, and its edge met the spine rail's via pads: a short at sign-off.
+set ram_m6_strap {width 0.288 pitch 7.8 offset 1.95}
 set m8_m9_cut_pitch {0.114 0.114}
 set m6_m7_cut_pitch {0.34 0.08}
 
