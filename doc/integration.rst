@@ -80,20 +80,20 @@ Supply current
 ~~~~~~~~~~~~~~
 
 Peak power is the workload's sustained stream, a hand-off every cycle, as the
-specification defines it. We take it from the top's sign-off in the release run of 1.0
-(run 17), which measured
-162.2 mW for the whole block, tiles and memories included. The current is the
+specification defines it. We take it from the top's sign-off in the release run of 1.2
+(run 22), which measured
+152.2 mW for the whole block, tiles and memories included. The current is the
 power divided by the 0.7 V supply.
 
 =============================  =========  ==============  =======================
 case                           power      supply current  average per VDD bump
 =============================  =========  ==============  =======================
-peak (release sign-off)        162.2 mW   231.8 mA        12.9 mA
-1.25 times peak                202.8 mW   289.7 mA        16.1 mA
+peak (release sign-off)        152.2 mW   217.4 mA        12.1 mA
+1.25 times peak                190.2 mW   271.8 mA        15.1 mA
 =============================  =========  ==============  =======================
 
 The IR check (the verification document, IR drop at 1.25 times peak power) draws
-186.20 mW at 1.25 times peak, because it gives each tile its own sign-off power and each
+173.55 mW at 1.25 times peak, because it gives each tile its own sign-off power and each
 memory the specification's 5 mW, where the top's sign-off counts a memory at about
 8.3 mW. The package should be planned with the table above.
 
@@ -106,10 +106,10 @@ check solves both levels at that power, so nothing is scaled.
 =============================  ================  ================  =================
 figure                         VDD               VSS               source
 =============================  ================  ================  =================
-top, peak (sign-off)           1.877%            1.939%            release sign-off
+top, peak (sign-off)           1.78%             1.65%             release sign-off
 tile, peak, fed over its pins  0.165%            0.155%            release sign-off
-top, 1.25 times peak           2.65%             2.01%             ``make check-ir``
-worst tile, 1.25 times peak    1.40%             1.10%             ``make check-ir``
+top, 1.25 times peak           2.39%             2.16%             ``make check-ir``
+worst tile, 1.25 times peak    1.39%             1.09%             ``make check-ir``
                                (``u_tile_3``)    (``u_tile_0``)
 =============================  ================  ================  =================
 
@@ -381,12 +381,13 @@ Open items
   in the verification document (Mutants). Two of them, in the operand deal, change
   ``bt_ray`` and ``bt_err`` inside a core reset that meets a stalled pipeline, where
   those outputs are undefined.
-- The top's setup slack is 9.1 ps and rests on the post-route repair's own tighter
-  bounds (``constraints/rtu_top.eco.sdc``), and its VSS drop at peak is 1.939% of its
-  2.0% share.
-- The top has 3,440 hold buffers, 238 of them on scan links and 2,724 at the port
-  registers. The count off the scan links moves by a few hundred with each new clock
-  tree (the floorplan document, Clock tree).
+- The top's setup slack is +18.9 ps, short of the 20 ps that release 1.2 aimed at, on
+  input paths (``dsp_slot``, ``bt_ready``). Its drop at peak is 1.78% VDD and 1.65% VSS
+  of its 2.0% share.
+- The top has 6,047 hold buffers, 230 of them on scan links and 4,751 at the input
+  registers, about three an input for a minimum input delay of 0 at the registers' mean
+  clock arrival. The count moves by up to 1,400 with each new clock tree (the floorplan
+  document, Clock tree).
 - Two tile mutants survive, and both are shown to be equivalent (the verification
   document, Mutants). The tile's equivalence rests on random simulation for 48 of its
   6,526 compare points.

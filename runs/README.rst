@@ -56,6 +56,14 @@ run   what                         stage         WNS ps  TNS ps  hold    overflo
 19    mutant draws, directed cases sign-off      n/a     n/a     n/a     n/a       n/a  n/a
 19    release 1.1, tile sign-off   sign-off      +23.7   0       +11.2   n/a       0    2,558
 19    release 1.1, top sign-off    sign-off      +9.1    0       +11.8   n/a       0    7,652
+20    flow against sign-off        extraction    n/a     n/a     n/a     n/a       n/a  n/a
+21    crosstalk repair off         sign-off      +13.5   0       +7.9    n/a       n/a  n/a
+21    planned broadcast, final     13_eco        +12.3   0       +14.4   0         0    n/a
+21    planned broadcast, final     sign-off      +18.9   0       +14.2   n/a       n/a  5,291
+21    flat timing, both levels     checks        +18.3   0       +11.2   n/a       n/a  n/a
+22    release 1.2, tile sign-off   sign-off      +23.7   0       +11.2   n/a       0    2,558
+22    release 1.2, top sign-off    sign-off      +18.9   0       +14.2   n/a       0    5,291
+22    release 1.2, flat timing     checks        +18.3   0       +11.2   n/a       n/a  n/a
 ====  ===========================  ============  ======  ======  ======  ========  ===  ============
 
 The WNS of run 01 is the synthesis tool's own estimate of the layout. The top's area
