@@ -29,6 +29,30 @@ proc copy_clock_gate {name columns rows cell} {
     }
   }
 
+  # A load that the scan stitch gave a region (property clock_copy_region) goes to that
+  # region's copy, so that each lock-up latch stays on its launching flop's branch.
+  set kept {}
+  set moved 0
+  for {set g 0} {$g < [llength $groups]} {incr g} {
+    foreach load [lindex $groups $g] {
+      set region $g
+      set property [odb::dbIntProperty_find [[lindex $load 2] getInst] clock_copy_region]
+      if {$property ne "NULL"} {
+        set region [$property getValue]
+        odb::dbProperty_destroy $property
+        if {$region < 0 || $region >= [llength $groups]} {
+          error "gate copies: [[[lindex $load 2] getInst] getName] has region $region of $name, which has [llength $groups]"
+        }
+        if {$region != $g} { incr moved }
+      }
+      dict lappend kept $region $load
+    }
+  }
+  set groups [lmap g [lsort -integer [dict keys $kept]] { dict get $kept $g }]
+  if {$moved} {
+    puts "gate copies: $moved loads of $name follow the region of the scan stitch, off their place's"
+  }
+
   set copy 0
   foreach group $groups {
     if {$copy == 0} {
@@ -64,3 +88,39 @@ foreach {name columns rows cell} $tree_gate_copies {
   copy_clock_gate $name $columns $rows $cell
 }
 global_connect
+
+# Each lock-up latch must share the clock net of the flop that launches into it, through
+# any buffers on the link.
+proc launching_flop {latch} {
+  set net [[$latch findITerm D] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    if {$driver eq ""} break
+    if {[$driver findITerm CLK] ne "NULL"} {
+      return $driver
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set latches 0
+foreach inst [$::block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} continue
+  incr latches
+  set flop [launching_flop $inst]
+  if {$flop eq ""} {
+    error "gate copies: lock-up latch [$inst getName] is reached from no flop"
+  }
+  if {[[$inst findITerm CLK] getNet] ne [[$flop findITerm CLK] getNet]} {
+    error "gate copies: lock-up latch [$inst getName] is clocked from [[[$inst findITerm CLK] getNet] getName], its launching flop [$flop getName] from [[[$flop findITerm CLK] getNet] getName]"
+  }
+}
+if {$latches} {
+  puts "gate copies: $latches lock-up latches share their launching flop's clock net"
+}

@@ -48,6 +48,7 @@ proc thread {flops net} {
       set net [lockup $previous $flop $net]
     }
     [$inst findITerm SI] connect $net
+    keep_region $inst [lindex $flop 3]
     set net [[$inst findITerm QN] getNet]
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $::block "[$inst getName]_scan_qn"]
@@ -71,6 +72,7 @@ proc lockup {from to net} {
   [$latch findITerm Q] connect $out
   $latch setLocation {*}[$flop getLocation]
   $latch setPlacementStatus PLACED
+  keep_region $latch [lindex $from 3]
   puts "scan: $name after [$flop getName], from [lindex $from 3] to [lindex $to 3]"
   return $out
 }
@@ -91,6 +93,17 @@ proc drive_port {out_port net} {
     if {[llength [$old getITerms]] == 0} {
       odb::dbNet_destroy $old
     }
+  }
+}
+
+# A flop of a copied gate keeps the region that its group was given here, and a lock-up
+# latch its launching flop's, as an instance property that the tree step's gate copies
+# follow (flow/gate_copies.tcl). Placement after the stitch moves flops across the
+# regions' edges, and the copies, cut again from the moved flops, then put a latch on
+# another branch than the flop ahead of it.
+proc keep_region {inst group} {
+  if {[regexp {/([0-9]+)$} $group - region]} {
+    odb::dbIntProperty_create $inst clock_copy_region $region
   }
 }
 
