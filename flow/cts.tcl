@@ -34,6 +34,27 @@ if {[info exists tree_buffer_upsize]} {
   }
 }
 
+# A copied gate's registers stand ahead of the mean, and an input that opens the gate
+# has its share up to the gate's own clock pin, which stands a subtree earlier still.
+# A buffer before each copy's clock pin moves the gate and its registers later by its
+# delay (tree_gate_delay: the cell and how many in series).
+if {[info exists tree_gate_delay] && [info exists tree_gate_copies]} {
+  lassign $tree_gate_delay delay_cell delay_count
+  foreach {name columns rows cell} $tree_gate_copies {
+    foreach inst [$block getInsts] {
+      set inst_name [$inst getName]
+      if {$inst_name ne $name && ![string match ${name}_copy* $inst_name]} continue
+      lassign [$inst getLocation] x y
+      for {set stage 0} {$stage < $delay_count} {incr stage} {
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $inst_name/CLK] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name clkdelay_gate -net_name clkdelay_gate
+      }
+      puts "tree: $delay_count x $delay_cell before $inst_name/CLK"
+    }
+  }
+}
+
 # The port budgets follow the tree.
 set ::clock_tree_built 1
 read_constraints

@@ -124,6 +124,11 @@ set tree_memory_stage 15
 # a grid of regions stand later, and LVT gates set up 17 ps sooner. With 3 by 2 copies
 # of 44 flops sign-off kept 4.8 to 9.4 ps on this path (run 21); 4 by 3 make them 22.
 set tree_gate_copies {u_merge.u_output_gate.u_icg 4 3 ICGx2_ASAP7_75t_L}
+# The builder still puts each copy's clock pin about 150 ps ahead of the reference
+# register and its flops about 65 ps ahead (release 1.2 rebuilt with the stitch's
+# regions: sign-off +8.2 ps on bt_ready into the copies' enables). One buffer before
+# each copy's clock pin moves the gate and its flops about 20 ps later, towards the mean.
+set tree_gate_delay {BUFx2_ASAP7_75t_R 1}
 # The builder left a BUFx2 on a long branch, which drove 12 fF at 94 ps of slew, and
 # six port registers behind it came 49 ps after the mean at sign-off.
 set tree_buffer_upsize {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
