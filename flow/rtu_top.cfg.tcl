@@ -142,10 +142,12 @@ set tree_setup_margin 15
 # sign-off (run 20); the tile keeps the release's.
 set extract_fitted 1
 # Sign-off is to keep 20 ps of setup at the top. With the fitted extraction the flow
-# reads 32 of the 50 worst paths within 3 ps of sign-off and the rest within 8 (run 20),
-# so the repair takes on every path under 20 ps and aims at 25.
-set eco_setup_margin 20
-set eco_setup_target 25
+# reads 32 of the 50 worst paths within 3 ps of sign-off and the rest from 7.9 ps better
+# to 4.6 ps worse (run 20), so the repair takes on every path under 20 + 8 ps and aims
+# at 30. At 20 and 25 it left input paths that the flow read at +22.8 ps and sign-off
+# at +19.8 ps (run 23).
+set eco_setup_margin 28
+set eco_setup_target 30
 # The outputs get more, for flat timing (see the SDC).
 set sdc_eco_extra constraints/rtu_top.eco.sdc
 
