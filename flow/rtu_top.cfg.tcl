@@ -38,7 +38,12 @@ set macro_halo 2.0
 # cut rows there leave short pieces whose rails reach no M7 strap.
 set tap_distance $kit_tap_distance
 set macro_row_halo_x $macro_halo
-set macro_row_halo_y 0
+# The row under each bank ends 0.03 um short of it, and its VDD rail there takes no via
+# to the M7 straps, whose stack would touch the bank: 43 um of rail fed only from its
+# ends. With big clock buffers in that row sign-off read 2.25% of VDD drop (run 23), so
+# the row is cut under the banks. The row over a bank starts 0.15 um above it and keeps
+# its vias.
+set macro_row_halo_y 0.1
 
 # Power grid
 set rail_width 0.018
