@@ -154,6 +154,41 @@ proc destroy_wires {names} {
   return $count
 }
 
+# Hold buffers put in on the estimates of earlier stages, where the routed parasitics
+# show more hold than they need: each goes, in name order, if the worst hold slack
+# behind it over every scene stays at least hold_trim_keep ps without its delay. Timing
+# is brought up to date after each removal, so a chain keeps what its endpoint needs.
+proc trim_hold_buffers {keep} {
+  set names {}
+  foreach inst [$::block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  set trimmed {}
+  foreach name [lsort $names] {
+    set in [get_pins $name/A]
+    set out [get_pins $name/Y]
+    if {[llength $in] != 1 || [llength $out] != 1} continue
+    set delays {}
+    foreach edge {rise fall} {
+      set before [get_property $in arrival_min_$edge]
+      set after [get_property $out arrival_min_$edge]
+      if {[string is double -strict $before] && [string is double -strict $after]} {
+        lappend delays [expr {$after - $before}]
+      }
+    }
+    set slack [get_property $out slack_min]
+    if {[llength $delays] == 2 && [string is double -strict $slack]
+        && $slack - [tcl::mathfunc::max {*}$delays] >= $keep} {
+      remove_buffers $name
+      lappend trimmed $name
+    }
+  }
+  puts "eco: [llength $trimmed] of [llength $names] hold buffers taken out, each leaving at least $keep ps of hold behind it"
+  return [llength $trimmed]
+}
+
 # Constraints that only the repair holds, in functional mode
 if {[info exists sdc_eco_extra]} {
   set_mode func
@@ -174,6 +209,9 @@ set failing [failures $slacks_before $misses_before]
 # Copies keep the routed files byte for byte, so the GDS, the views and sign-off see no
 # change. file copy keeps the source's date, which would leave the outputs older than
 # the stage's stamp, so they are dated anew.
+if {[info exists hold_trim_keep]} {
+  lappend failing "hold buffers to trim"
+}
 if {[llength $failing] == 0} {
   write_timing_reports eco
   puts "eco: nothing to repair, every scene meets setup and hold and no limit is broken"
@@ -202,6 +240,12 @@ for {set round 1} {$round <= 2 && [llength $failing] > 0} {incr round} {
   global_route -start_incremental
   # Without a broken limit, repair_design would still buffer long wires and nets near
   # their limits, which only adds to the reroute.
+  if {$round == 1 && [info exists hold_trim_keep]} {
+    trim_hold_buffers $hold_trim_keep
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    set misses_after [limit_misses]
+  }
   if {[tcl::mathop::+ {*}[dict values $misses_after]] > 0} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   }

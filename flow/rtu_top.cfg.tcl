@@ -153,6 +153,12 @@ set extract_fitted 1
 # at +19.8 ps (run 23).
 set eco_setup_margin 28
 set eco_setup_target 30
+# The hold buffers of the tree and global-route steps are sized on estimates. On the
+# routed top an lh_matrix input kept +31.8 ps of hold at FF behind four of them, where
+# two would do (run 23). The post-route repair therefore first takes out each hold
+# buffer that leaves at least 15 ps of hold behind it (the hold margin of 10 ps and 5 ps
+# for the reroute), then repairs as before.
+set hold_trim_keep 15
 # The outputs get more, for flat timing (see the SDC).
 set sdc_eco_extra constraints/rtu_top.eco.sdc
 
