@@ -350,8 +350,14 @@ the 45 ps that sign-off allows, so every BUFx2 of the top's tree becomes a BUFx4
 the repairs.
 
 ``bt_ready`` opens the output register's clock gate within its 319 ps share, as
-``op_valid`` does in the tile, so that gate too is copied over a grid of 3 by 2 regions
-and taken in LVT before the tree is built. The long latency costs hold at the ports:
+``op_valid`` does in the tile, so that gate too is copied over a grid of 4 by 3 regions
+and taken in LVT before the tree is built. Even so the builder puts each copy's clock
+pin about 150 ps ahead of the reference register and the copy's flops about 65 ps
+ahead of it, and sign-off read +8.2 ps on ``bt_ready`` into the copies' enables. After
+the tree, one BUFx2 before each copy's clock pin (``tree_gate_delay``) moves the gate
+and its flops about 20 ps later, towards the mean; on one placement the flow's setup
+before the post-route repair went from +14.2 to +22.8 ps, and the tree step's hold
+repair added 1,796 buffers instead of 2,172 (``runs/23-release-1.2.rst``). The long latency costs hold at the ports:
 with 5% derates on a 250 ps clock path at the fast corner and a minimum input delay of 0
 at the mean arrival, which the requirements leave to the neighbours, each input
 register needs about 40 ps.
@@ -362,7 +368,10 @@ one branch to another therefore needed hold buffers, and in release 1.1 about 3,
 the top's 6,853 hold buffers sat on such links. The chains now follow the tree. The
 stitch groups the top's flops by the clock gate behind their clock pin (or the clock
 port for the free branch), and it takes the copied output gate's regions from the same
-3 by 2 grid as the tree step. A tile's segments and the top's own chains take whole
+4 by 3 grid as the tree step. Each flop of the copied gate keeps the region it was given
+as an instance property, a lock-up latch its launching flop's, and the tree step's
+copies follow those properties instead of cutting the regions again from the placed
+flops, then stop if a latch and its launching flop do not share a clock net. A tile's segments and the top's own chains take whole
 groups as far as their lengths allow. Where a chain must pass into another group, a
 lock-up latch (``DLLx1_ASAP7_75t_L``, transparent while the clock is low) goes between
 the two flops. It is clocked from the launching flop's branch and placed beside that
@@ -380,10 +389,23 @@ reference each carry a 5% derate on about 270 ps of tree, so an ``lh_matrix`` in
 about 70 ps. Freeing the kit's delay cells, a looser skew bound for the tree and hold
 repair at global route alone did not lower the count (run 21).
 
-Flops near the edge of a copy's region can move into the neighbouring copy when the
-placement is legalized, because the copies split the gate's loads by rank. A few links
-then cross between copies of one gate without a latch; their arrivals differ by a few
-picoseconds, and the hold repair covers them.
+The tree step and the global-route step size these buffers on estimated wires, and on
+the routed top of run 23 an ``lh_matrix`` input still kept +31.8 ps of hold at FF
+behind four of them, where two would do. The post-route repair therefore first takes
+out, in name order, each hold buffer whose endpoints keep at least 15 ps of hold
+without its delay (``hold_trim_keep``: the hold margin of 10 ps and 5 ps for the
+reroute), with the timing brought up to date after each removal, and then repairs as
+before. On the released layout it took out 1,272 of 3,374 and the repair put back
+1,054, which leaves 3,157 hold buffers (129 on scan links) against 3,997 without the
+step, at +14.2 ps of hold at sign-off (run 23).
+
+Before the copies followed the stitch, flops near the edge of a copy's region could
+move into the neighbouring copy when the placement was legalized, since the copies then
+split the gate's loads by rank again. On release 1.2's first layout that put lock-up
+latch ``scan_lockup_6`` on another copy than the flop ahead of it, and the scan flush
+failed (``runs/22-release-1.2.rst``). On the released layout 12 of the gate's loads
+follow their stitch region rather than their place, and no chain passes between
+branches without a latch (``make check-scan``).
 
 The operand register is held by a placement region in the 21.6 um gap between banks 1
 and 2, which is where the port budgets place it. Left free, the placer drew most of it
@@ -424,6 +446,15 @@ three, as in release 1.1, the worst VDD drop of a run with the planned broadcast
 the banks' edges (1.99%); six took it to 1.78% (run 21). Every
 connect into M7, from the spine's rails as from the banks' M6, uses the cut pitch of
 0.34 by 0.08 um that the V6 spacing rule needs.
+
+The row under a bank ends 0.03 um short of the bank's bottom edge. A via stack from its
+VDD rail to an M7 strap would touch the bank, so the grid has none there, and that rail
+is fed only from the straps 10.8 um beyond each end of the bank: 43 um of unfed rail.
+When the rebuilt top of run 23 put the tree's level-1 buffer and the operand gate's
+leaf buffers in that row, sign-off read 2.25% VDD drop there. The taps step therefore
+cuts the rows within 0.1 um of a bank (``macro_row_halo_y``), which removes that row
+under the banks and keeps the row over them, whose rails start 0.15 um above the bank
+and take their vias.
 
 Bumps
 ~~~~~

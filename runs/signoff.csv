@@ -23,16 +23,16 @@ rtu_top,bench_latency_cycles,14
 rtu_top,bench_sustained_end_ns,2971.5
 rtu_top,bench_sustained_start_ns,517.2
 rtu_top,bench_transforms_per_cycle,1
-rtu_top,cell_area_um2,5290.51
+rtu_top,cell_area_um2,5005.39
 rtu_top,core_area_um2,39336.8
 rtu_top,die_area_um2,87359.3
 rtu_top,excepted_endpoints,712
 rtu_top,exceptions,18
-rtu_top,hold_slack_ns,0.01422
+rtu_top,hold_slack_ns,0.014172
 rtu_top,max_delays_ns,10.909
 rtu_top,period_ns,0.909
-rtu_top,power_mw,152.187
-rtu_top,setup_slack_ns,0.018878
+rtu_top,power_mw,151.172
+rtu_top,setup_slack_ns,0.027522
 rtu_top,synth_cells,20936
 rtu_top,timed_endpoints,39842
-rtu_top,wire_length_um,1.04487e+06
+rtu_top,wire_length_um,1.03719e+06
