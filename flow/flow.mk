@@ -252,3 +252,16 @@ doc-images: $(TOP_DIR)/13_eco.odb $(TILE_DIR)/13_eco.odb $(TOP_DIR)/9_place.odb
 	for map in u_tile_0_VDD u_tile_0_VSS u_tile_4_VDD u_tile_4_VSS; do \
 	  convert build/checks/ir/$$map.png -resize 40% -colors 16 doc/images/ir_$$map.png || exit 1; \
 	done
+
+# The flow's slack against sign-off's on the top's 50 worst setup endpoints, on the
+# routed top that sign-off read (run 20, run 23)
+.PHONY: flow-correlation
+flow-correlation: $(TOP_DIR)/13_eco.odb
+	@test -f build/signoff/rtu_top/timing/func/SS/sta.tsv || { echo "correlation: FAIL, no sign-off run of the top"; exit 1; }
+	@$(SAME_DEF) build/signoff/rtu_top/layout/final.def $(TOP_DIR)/13_eco.def \
+	  || { echo "correlation: FAIL, sign-off of the top did not read $(TOP_DIR)/13_eco.def"; exit 1; }
+	@LEVEL=rtu_top STAGE_IN=$(TOP_DIR)/13_eco.odb STAGE_OUT=$(TOP_DIR)/correlation \
+	  SIGNOFF_STA_TSV=build/signoff/rtu_top/timing/func/SS/sta.tsv CORRELATION_OUT=$(TOP_DIR)/reports/correlation.tsv \
+	  $(PNR_RUN) flow/correlation.tcl > $(TOP_DIR)/correlation.log 2>&1 \
+	  || { tail -5 $(TOP_DIR)/correlation.log; exit 1; }
+	@grep "^correlation:" $(TOP_DIR)/correlation.log
