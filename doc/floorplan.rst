@@ -498,20 +498,20 @@ top, its own cells (worst)     3.1%          2.8%          2.0%
 At the vectorless estimate the worst tile was ``u_tile_3`` in the south-east corner,
 where the bump grid, anchored at the lower left, leaves its last column 42 um from the
 east edge. Sign-off runs the workload instead, and takes the power over its sustained
-stream, a hand-off every cycle, which is the specification's peak power. In the
-release run of 1.2 (run 22) a tile draws 10.2 mW:
+stream, a hand-off every cycle, which is the specification's peak power. On the
+release 1.2 layout (run 23) a tile draws 10.2 mW:
 
 =====  ==============  ===============  ===============  =======
 level  peak power      VDD drop         VSS drop         share
 =====  ==============  ===============  ===============  =======
 tile   10.2 mW         0.165%           0.155%           0.4%
-top    152.2 mW, all   1.78%            1.65%            2.0%
+top    151.2 mW, all   1.63%            1.68%            2.0%
 =====  ==============  ===============  ===============  =======
 
 The top's worst drop is in the spine between the banks and at the memories, fed
 through the bank grid, and the tiles drop 2 to 6 mV. Bumps centred on the die gained
 nothing, so the die keeps its size (``runs/13-ir-workload.rst``). Solved at 1.25 times
-the power, with each memory at 6.25 mW, the check gives the top 2.39% VDD and 2.16%
-VSS, and the tile positions 1.39% at worst (``u_tile_3``, VDD: 0.52% tile + 0.88% top)
+the power, with each memory at 6.25 mW, the check gives the top 2.18% VDD and 2.18%
+VSS, and the tile positions 1.39% at worst (``u_tile_3``, VDD: 0.52% tile + 0.87% top)
 (``make check-ir``, ``runs/22-release-1.2.rst``). If the drop must come down, the levers are more M6 straps
 across the banks and a VSS strap at each end of the operand gap.

@@ -80,20 +80,20 @@ Supply current
 ~~~~~~~~~~~~~~
 
 Peak power is the workload's sustained stream, a hand-off every cycle, as the
-specification defines it. We take it from the top's sign-off in the release run of 1.2
-(run 22), which measured
-152.2 mW for the whole block, tiles and memories included. The current is the
+specification defines it. We take it from the top's sign-off on the release 1.2
+layout (run 23), which measured
+151.2 mW for the whole block, tiles and memories included. The current is the
 power divided by the 0.7 V supply.
 
 =============================  =========  ==============  =======================
 case                           power      supply current  average per VDD bump
 =============================  =========  ==============  =======================
-peak (release sign-off)        152.2 mW   217.4 mA        12.1 mA
-1.25 times peak                190.2 mW   271.8 mA        15.1 mA
+peak (release sign-off)        151.2 mW   216.0 mA        12.0 mA
+1.25 times peak                189.0 mW   270.0 mA        15.0 mA
 =============================  =========  ==============  =======================
 
 The IR check (the verification document, IR drop at 1.25 times peak power) draws
-173.55 mW at 1.25 times peak, because it gives each tile its own sign-off power and each
+172.26 mW at 1.25 times peak, because it gives each tile its own sign-off power and each
 memory the specification's 5 mW, where the top's sign-off counts a memory at about
 8.3 mW. The package should be planned with the table above.
 
@@ -106,15 +106,15 @@ check solves both levels at that power, so nothing is scaled.
 =============================  ================  ================  =================
 figure                         VDD               VSS               source
 =============================  ================  ================  =================
-top, peak (sign-off)           1.78%             1.65%             release sign-off
+top, peak (sign-off)           1.63%             1.68%             release sign-off
 tile, peak, fed over its pins  0.165%            0.155%            release sign-off
-top, 1.25 times peak           2.39%             2.16%             ``make check-ir``
+top, 1.25 times peak           2.18%             2.18%             ``make check-ir``
 worst tile, 1.25 times peak    1.39%             1.09%             ``make check-ir``
                                (``u_tile_3``)    (``u_tile_0``)
 =============================  ================  ================  =================
 
 A tile position's figure is the tile's own drop fed at the top's vias plus the top's
-drop at that tile's pins (``u_tile_3``: 0.41% in the tile and 0.92% in the top). The
+drop at that tile's pins (``u_tile_3``: 0.52% in the tile and 0.87% in the top). The
 hand-off carries the maps of every position and rail and the full table
 (``ir/summary.txt``).
 
@@ -124,7 +124,9 @@ Other bump plans
 The drop at a tile or bank grows with its distance to the nearest bump of each net.
 With the assumed anchor the last column stands 42.5 um from the east edge, which is why
 ``u_tile_3`` in the south-east corner is the worst position, and the top's worst drop
-at peak is at the memories (13 mV), which are fed through the bank grid. A bump plan
+at peak lies in the rows just over the top edges of banks 1 and 2, beside the gap
+between them where the operand register and its clock buffers stand (11.4 mV VDD,
+11.7 mV VSS). A bump plan
 that adds bumps or enlarges the pads can only lower the drop, so the figures above
 still hold. Fewer bumps, a smaller pad, another pitch or another anchor need a new IR
 run. The pitch, anchor and pad are set in the Bumps group of the top's flow settings,
@@ -375,19 +377,19 @@ Open items
 - The memories have typical views only, so paths through them and their power are
   estimates (see Memory views).
 - Sign-off's DRC judges a sample of windows (180 of the top's 896, 36 of the tile's
-  49). A second draw of each passed on the release layout (``runs/18-review-draws.rst``).
+  49). A second draw of each passed on release 1.0's layout (``runs/18-review-draws.rst``)
+  and on release 1.2's (``runs/23-release-1.2.rst``).
 - Sign-off's mutant draws with ``--seed 2`` to ``--seed 6`` all reach the bars, and 15
   of their survivors remain. Five are proved equal to the RTL and the rest are argued,
   in the verification document (Mutants). Two of them, in the operand deal, change
   ``bt_ray`` and ``bt_err`` inside a core reset that meets a stalled pipeline, where
   those outputs are undefined.
-- The top's setup slack is +18.9 ps, short of the 20 ps that release 1.2 aimed at, on
-  input paths (``dsp_slot``, ``bt_ready``). Its drop at peak is 1.78% VDD and 1.65% VSS
-  of its 2.0% share.
-- The top has 6,047 hold buffers, 230 of them on scan links and 4,751 at the input
-  registers, about three an input for a minimum input delay of 0 at the registers' mean
-  clock arrival. The count moves by up to 1,400 with each new clock tree (the floorplan
-  document, Clock tree).
+- The top's setup slack is +27.5 ps, on input paths (``bt_ready``, ``lh_slot``). Its
+  drop at peak is 1.63% VDD and 1.68% VSS of its 2.0% share.
+- The top has 3,157 hold buffers, 129 of them on scan links and 2,740 at the input
+  registers, for a minimum input delay of 0 at the registers' mean clock arrival. The
+  output registers ``bt_*`` are the top's latest, up to 33 ps after the registers' mean
+  at SS (the floorplan document, Clock tree).
 - Two tile mutants survive, and both are shown to be equivalent (the verification
   document, Mutants). The tile's equivalence rests on random simulation for 48 of its
   6,526 compare points.

@@ -240,10 +240,10 @@ have no product to form in any cycle, so it would only be logic added to reach a
 which is the padding that the sizing rule excludes.
 
 The top was planned at 14,000 cells of its own. Its logic and flip-flops come to about
-20,600 cells (13,891 gates, 6,664 flip-flops and 30 lock-up latches), and the layout
-adds the operand broadcast's 3,242 repeaters, 4,298 more repair buffers, 6,047 hold
-buffers and a clock tree of 434 cells. Release 1.2 measures 34,651 cells of the top's
-own (``make census``, run 21), and the plan takes that
+20,400 cells (13,664 gates, 6,664 flip-flops and 30 lock-up latches), and the layout
+adds the operand broadcast's 3,242 repeaters, 3,780 more repair buffers, 3,157 hold
+buffers, 49 port buffers and a clock tree of 562 cells. Release 1.2 measures 31,148
+cells of the top's own (``make census``, run 23), and the plan takes that
 figure as the top's size. Release 1.1 had 64,218, most of them repair buffers that the
 layout tool's crosstalk repair had put on the broadcast.
 

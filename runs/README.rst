@@ -61,9 +61,20 @@ run   what                         stage         WNS ps  TNS ps  hold    overflo
 21    planned broadcast, final     13_eco        +12.3   0       +14.4   0         0    n/a
 21    planned broadcast, final     sign-off      +18.9   0       +14.2   n/a       n/a  5,291
 21    flat timing, both levels     checks        +18.3   0       +11.2   n/a       n/a  n/a
-22    release 1.2, tile sign-off   sign-off      +23.7   0       +11.2   n/a       0    2,558
-22    release 1.2, top sign-off    sign-off      +18.9   0       +14.2   n/a       0    5,291
-22    release 1.2, flat timing     checks        +18.3   0       +11.2   n/a       n/a  n/a
+22    release 1.2 cand. 1, tile  sign-off      +23.7   0       +11.2   n/a       0    2,558
+22    release 1.2 cand. 1, top   sign-off      +18.9   0       +14.2   n/a       0    5,291
+22    release 1.2 cand. 1, flat  checks        +18.3   0       +11.2   n/a       n/a  n/a
+23    a: copies by stitch region   sign-off      +8.2    0       +14.7   n/a       n/a  n/a
+23    b: copies' clock buffer      13_eco        +22.8   0       +12.6   0         n/a  n/a
+23    b: copies' clock buffer      sign-off      +19.8   0       +12.0   n/a       n/a  n/a
+23    c: repair bound 28 ps        13_eco        +29.9   0       +13.8   0         n/a  n/a
+23    c: repair bound 28 ps        sign-off      +24.4   0       +14.9   n/a       0    5,199
+23    d: no row under the banks    sign-off      +28.1   0       +14.6   n/a       0    5,108
+23    e: hold buffers trimmed      13_eco        +27.1   0       +14.5   0         n/a  n/a
+23    e: hold buffers trimmed      sign-off      +27.5   0       +14.2   n/a       0    5,005
+23    release 1.2, tile sign-off   sign-off      +23.7   0       +11.2   n/a       0    2,558
+23    release 1.2, top sign-off    sign-off      +27.5   0       +14.2   n/a       0    5,005
+23    release 1.2, flat timing     checks        +18.3   0       +11.2   n/a       n/a  n/a
 ====  ===========================  ============  ======  ======  ======  ========  ===  ============
 
 The WNS of run 01 is the synthesis tool's own estimate of the layout. The top's area
