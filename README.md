@@ -19,7 +19,7 @@ The routed tile, the placed top and an IR map of each tile row and rail are in
 **Release 1.2 is commit f6e12bb.** In a fresh clone of that commit, with an empty HOME
 and an empty build folder, `make signoff` rebuilt both levels, gave **SIGNOFF PASS** for
 `rtu_tile` and for `rtu_top` with `--release` (nothing open, every recorded figure within
-2% of `runs/signoff.csv`), passed every own check and wrote the hand-off views
+2% of `runs/signoff.csv`), passed every own check and wrote the hand-off views in 37 minutes
 (`runs/23-release-1.2.rst`). The first candidate of release 1.2, commit b93b27f, failed
 the top's scan flush in its release run (`runs/22-release-1.2.rst`); the top's gate
 copies now follow the scan stitch's regions, and three aims missed by that candidate
@@ -121,7 +121,7 @@ Open and noted:
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks of every landing, also run by `.ci/run` (about 14 minutes) |
+| `make ci` | the checks of every landing, also run by `.ci/run` (about 10 minutes) |
 | `make model-test` | unit tests of the reference model |
 | `make flow-tile`, `make tile-final` | the tile through placement, then to GDS and its views |
 | `make flow-top`, `make top-final` | the top through placement, then to GDS |
