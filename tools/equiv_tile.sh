@@ -6,7 +6,7 @@ set -euo pipefail
 netlist=$1
 shift
 
-work=$(mkdir -p build/equiv && realpath build/equiv)
+work=$(mkdir -p ${EQUIV_WORK:-build/equiv} && realpath ${EQUIV_WORK:-build/equiv})
 rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
 mkdir -p "$work/in/lib"
 
@@ -28,7 +28,7 @@ gatesyn ref --top rtu_tile "${lib_options[@]}" --remove-port scan_out -o "$work/
   --findings "$work/in/findings.txt" "$@" > "$work/ref.log" 2>&1 || { tail -5 "$work/ref.log"; exit 5; }
 python3 checks/drop_ports.py "$netlist" "$work/in/net.v" scan_out
 
-cp -r build/rtu_tile/synth/stages "$work/in/stages"
+cp -r ${EQUIV_STAGES:-build/rtu_tile/synth/stages} "$work/in/stages"
 {
   cat tools/equiv_tile.yaml
   echo "liberty_files: [$(IFS=,; echo "${libraries[*]}" | sed 's/,/, /g')]"
@@ -40,8 +40,8 @@ eqcheck --config job.yaml > run.log 2>&1 || status=$?
 [ $status = 0 ] || grep -E "diagnosis|Verdict" run.log | tail -5
 case $status in
   0) echo "equiv-tile: pass, $netlist equals the RTL of rtu_tile with scan_en at 0" ;;
-  1) echo "equiv-tile: FAIL, not equivalent (build/equiv/run.log)" ;;
-  2) echo "equiv-tile: FAIL, no answer within the budget (build/equiv/run.log)" ;;
-  *) echo "equiv-tile: FAIL, eqcheck exit $status (build/equiv/run.log)" ;;
+  1) echo "equiv-tile: FAIL, not equivalent ($work/run.log)" ;;
+  2) echo "equiv-tile: FAIL, no answer within the budget ($work/run.log)" ;;
+  *) echo "equiv-tile: FAIL, eqcheck exit $status ($work/run.log)" ;;
 esac
 exit $status

@@ -9,7 +9,10 @@
 set -uo pipefail
 
 root=$(pwd)
-work=$(mkdir -p build/mutant_proofs && realpath build/mutant_proofs)
+# SOURCES names the folder of rtl/ (a patched copy for the ECO); the work goes to
+# MUTANT_PROOFS_WORK.
+sources=$root/${SOURCES:-.}
+work=$(mkdir -p ${MUTANT_PROOFS_WORK:-build/mutant_proofs} && realpath ${MUTANT_PROOFS_WORK:-build/mutant_proofs})
 mkdir -p "$work/lib"
 lib_options=()
 libraries=()
@@ -58,11 +61,11 @@ old, new = os.environ["OLD"], os.environ["NEW"]
 if text.count(old) != 1:
     sys.exit("the change must match exactly once")
 open(sys.argv[2], "w").write(text.replace(old, new))
-' "$root/rtl/$changed" "$dir/changed.sv" || { echo "$name: FAIL, change not applied"; failures=$((failures + 1)); return; }
+' "$sources/rtl/$changed" "$dir/changed.sv" || { echo "$name: FAIL, change not applied"; failures=$((failures + 1)); return; }
   local file source
   for file in rtu_pkg.sv $files; do
     for side in golden mutant; do
-      source=$root/rtl/$file
+      source=$sources/rtl/$file
       [ $side = mutant ] && [ $file = "$changed" ] && source=$dir/changed.sv
       if [ "$form" = transparent ]; then
         transparent "$source" > "$dir/in/$side/$file" \

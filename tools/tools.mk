@@ -9,6 +9,8 @@ SYNTH_RUN = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
 
 # Place and route: one stage script, which reads LEVEL, STAGE_IN and STAGE_OUT.
 LAYOUT_OPTIONS = tools/layout_options.tcl
+# Repair options of a layout that an ECO may not move
+LAYOUT_FROZEN = tools/layout_frozen.tcl
 PNR_RUN = FLOW_THREADS=$(PNR_THREADS) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) laypnr -exit
 
 # Pictures and DEF checks run in OpenROAD itself.
