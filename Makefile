@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include checks/checks.mk
+include flow/eco1.mk
 
 SIGNOFF_JOBS ?= 8
 
@@ -19,7 +20,9 @@ help:
 	@echo "make flow-tile   the tile through placement; tile-route, tile-eco, tile-final after it"
 	@echo "make flow-top    the top through placement; top-route, top-eco, top-final after it"
 	@echo "make checks      the project's own checks beside sign-off (make -k)"
-	@echo "make signoff     every level from a clean checkout, sign-off, own checks, hand-off views"
+	@echo "make signoff     every level from a clean checkout, release 1.2 and its ECO (release 1.3),"
+	@echo "                 sign-off of both, own checks and hand-off views of the ECO design"
+	@echo "make eco1-final  the ECO of release 1.3 on the routed tile, and the top with it (flow/eco1.mk)"
 	@echo "make handoff     views for integration from the signed-off top (build/handoff)"
 	@echo "make doc-images  the layout pictures of the documents"
 
@@ -41,18 +44,23 @@ early: $(TILE_DIR)/9_place.def $(TOP_DIR)/synth/synth.v
 
 ci: model-test
 	signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
+	$(MAKE) eco1-src
+	signoff run signoff/rtu_tile_eco1.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_eco1_tile
+	signoff run signoff/rtu_top_eco1.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_eco1_top
 	$(MAKE) ci-flow
 	$(MAKE) equiv-tile
 	$(MAKE) tile-bench
 	$(MAKE) early
-	@echo "ci: 6 passed, 0 failed"
+	@echo "ci: 8 passed, 0 failed"
 
-# Every level to GDS, then sign-off of the tile, then of the top, then the own checks and
-# the hand-off views
+# Every level of release 1.2 to GDS and its ECO (release 1.3), then sign-off of the tile
+# and the top of each, then the own checks and the hand-off views of the ECO design
 # A release run: nothing may be open, and the figures must match runs/signoff.csv.
 SIGNOFF_BARS ?= --release
-signoff: tile-final top-final
+signoff: tile-final top-final eco1-final
 	signoff run signoff/rtu_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out build/signoff/rtu_tile
 	signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out build/signoff/rtu_top
-	$(MAKE) -k checks
-	$(MAKE) handoff
+	signoff run signoff/rtu_tile_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out build/signoff/rtu_tile_eco1
+	signoff run signoff/rtu_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out build/signoff/rtu_top_eco1
+	$(MAKE) -k checks-eco1
+	$(MAKE) handoff-eco1

@@ -73,17 +73,22 @@ check-clock-tree:
 	done; \
 	[ $$status = 0 ] && python3 checks/clock_tree.py $(CHECKS)/clock/rtu_tile.txt $(CHECKS)/clock/rtu_top.txt
 
-# Four-state reset check of the top, on the RTL and on the synthesized netlists
-XCHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-	sim/fakeram7_64x256.sv tb/rtu_xcheck_tb.sv
-XCHECK_NETLISTS = build/rtu_top/synth/synth.v build/rtu_tile/synth/synth.v sim/fakeram7_64x256.sv rtl/rtu_pkg.sv \
-	tb/rtu_xcheck_tb.sv
+# Four-state reset check of the top, on the RTL and on the synthesized netlists. SOURCES
+# holds the RTL and benches (a patched copy for the ECO, flow/eco1.mk).
+SOURCES ?= .
+XCHECK_DESIGN ?= design.json
+XCHECK_TOP_NETLIST ?= build/rtu_top/synth/synth.v
+XCHECK_TILE_NETLIST ?= build/rtu_tile/synth/synth.v
+XCHECK_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(XCHECK_DESIGN)) \
+	sim/fakeram7_64x256.sv $(SOURCES)/tb/rtu_xcheck_tb.sv
+XCHECK_NETLISTS = $(XCHECK_TOP_NETLIST) $(XCHECK_TILE_NETLIST) sim/fakeram7_64x256.sv $(SOURCES)/rtl/rtu_pkg.sv \
+	$(SOURCES)/tb/rtu_xcheck_tb.sv
 
 check-xcheck: $(CHECKS)/cells/asap7_cells.v
 	@mkdir -p $(CHECKS)/xcheck
 	@$(SIM_RUN) $(XCHECK_RTL) -v $(CHECKS)/cells/asap7_cells.v --top rtu_xcheck_tb > $(CHECKS)/xcheck/rtl.log 2>&1; \
 	python3 checks/sim_result.py "xcheck rtl" $(CHECKS)/xcheck/rtl.log; status=$$?; \
-	if [ -f build/rtu_top/synth/synth.v ] && [ -f build/rtu_tile/synth/synth.v ]; then \
+	if [ -f $(XCHECK_TOP_NETLIST) ] && [ -f $(XCHECK_TILE_NETLIST) ]; then \
 	  $(SIM_RUN) $(SIM_NETLIST) $(XCHECK_NETLISTS) -v $(CHECKS)/cells/asap7_cells.v --top rtu_xcheck_tb \
 	    > $(CHECKS)/xcheck/netlist.log 2>&1; \
 	  python3 checks/sim_result.py "xcheck netlist" $(CHECKS)/xcheck/netlist.log || status=1; \
@@ -166,21 +171,29 @@ check-flat-timing:
 # Equivalence of the tile at the end of the CI flow with its RTL
 # Mutants of the arithmetic that no input can reveal, each proved equal to the RTL, with
 # controls that must fail (the verification document, Mutants)
+MUTANT_PROOFS_WORK ?= build/mutant_proofs
 mutant-proofs:
-	@$(MUTANT_PROOFS_RUN)
+	@SOURCES=$(SOURCES) MUTANT_PROOFS_WORK=$(MUTANT_PROOFS_WORK) $(MUTANT_PROOFS_RUN)
 
 # The tile alone against the model's vectors, with garbage on its inputs while it is idle
 # and a check that its results hold while res_valid is low
+TILE_BENCH_OUT ?= build/tile
 tile-bench:
-	@mkdir -p build/tile
-	@$(TILE_BENCH_RUN) > build/tile/bench.log 2>&1; \
-	python3 checks/sim_result.py "tile bench" build/tile/bench.log
+	@mkdir -p $(TILE_BENCH_OUT)
+	@SOURCES=$(SOURCES) TILE_BENCH_OUT=$(TILE_BENCH_OUT) $(TILE_BENCH_RUN) > $(TILE_BENCH_OUT)/bench.log 2>&1; \
+	python3 checks/sim_result.py "tile bench" $(TILE_BENCH_OUT)/bench.log
 
-equiv-tile: build/rtu_tile/9_place.odb
-	@mkdir -p build/equiv
-	@DEF=build/rtu_tile/9_place.def VIEWS= NETLIST=build/equiv/rtu_tile_placed.v $(VIEW_RUN) checks/write_netlist.tcl \
-	  > build/equiv/netlist.log 2>&1 || { echo "equiv-tile: FAIL, see build/equiv/netlist.log"; exit 1; }
-	@$(EQUIV_TILE_RUN) build/equiv/rtu_tile_placed.v $(TILE_RTL)
+# The placed tile of the flow against its RTL; for the ECO, the final tile against the
+# patched RTL
+EQUIV_LAYOUT ?= build/rtu_tile/9_place
+EQUIV_SOURCES ?= $(TILE_RTL)
+EQUIV_STAGES ?= build/rtu_tile/synth/stages
+EQUIV_WORK ?= build/equiv
+equiv-tile: $(EQUIV_LAYOUT).odb
+	@mkdir -p $(EQUIV_WORK)
+	@DEF=$(EQUIV_LAYOUT).def VIEWS= NETLIST=$(EQUIV_WORK)/rtu_tile_layout.v $(VIEW_RUN) checks/write_netlist.tcl \
+	  > $(EQUIV_WORK)/netlist.log 2>&1 || { echo "equiv-tile: FAIL, see $(EQUIV_WORK)/netlist.log"; exit 1; }
+	@EQUIV_STAGES=$(EQUIV_STAGES) EQUIV_WORK=$(EQUIV_WORK) $(EQUIV_TILE_RUN) $(EQUIV_WORK)/rtu_tile_layout.v $(EQUIV_SOURCES)
 
 # Hold buffers of each routed level by the class of path they pad (a report, for runs/)
 hold-table:

@@ -189,6 +189,17 @@ proc trim_hold_buffers {keep} {
   return [llength $trimmed]
 }
 
+# A repair on a frozen layout (ECO_FROZEN names the tool's options for it) moves no
+# cell that was there before, leaves the clock tree alone and pads only the ends that
+# miss hold.
+set setup_options {}
+set hold_options {}
+if {[info exists ::env(ECO_FROZEN)]} {
+  source $::env(ECO_FROZEN)
+  set setup_options $layout_frozen_setup
+  set hold_options $layout_frozen_hold
+}
+
 # Constraints that only the repair holds, in functional mode
 if {[info exists sdc_eco_extra]} {
   set_mode func
@@ -250,11 +261,11 @@ for {set round 1} {$round <= 2 && [llength $failing] > 0} {incr round} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   }
   if {[info exists eco_setup_target]} {
-    repair_timing -setup -setup_margin $eco_setup_target
+    repair_timing -setup -setup_margin $eco_setup_target {*}$setup_options
   } else {
-    repair_timing -setup -setup_margin [expr {$route_setup_margin + ([info exists eco_setup_margin] ? $eco_setup_margin : 0)}]
+    repair_timing -setup -setup_margin [expr {$route_setup_margin + ([info exists eco_setup_margin] ? $eco_setup_margin : 0)}] {*}$setup_options
   }
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 
   # Only new, resized and moved cells may move: the rest is locked for the legaliser.
   set locked {}

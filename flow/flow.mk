@@ -196,11 +196,19 @@ HANDOFF_TILE_SIGNOFF = build/signoff/rtu_tile
 HANDOFF_SPEF_slow = SS
 HANDOFF_SPEF_typical = TT
 HANDOFF_SPEF_fast = FF
+# The layouts and checks handed over; the ECO of release 1.3 gives others (flow/eco1.mk).
+HANDOFF_TOP_LEVEL = rtu_top
+HANDOFF_TOP = $(TOP_DIR)/13_eco
+HANDOFF_TOP_GDS = $(TOP_DIR)/rtu_top.gds
+HANDOFF_TILE = $(TILE_DIR)/13_eco
+HANDOFF_TILE_GDS = $(TILE_DIR)/rtu_tile.gds
+HANDOFF_TILE_VIEWS = $(TILE_VIEWS)
+HANDOFF_CHECKS = build/checks
 
 .PHONY: handoff
 handoff: top-final tile-final
-	@$(SAME_DEF) $(HANDOFF_SIGNOFF)/layout/final.def $(TOP_DIR)/13_eco.def \
-	  || { echo "handoff: FAIL, sign-off of the top did not run on $(TOP_DIR)/13_eco.def"; exit 1; }
+	@$(SAME_DEF) $(HANDOFF_SIGNOFF)/layout/final.def $(HANDOFF_TOP).def \
+	  || { echo "handoff: FAIL, sign-off of the top did not run on $(HANDOFF_TOP).def"; exit 1; }
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/rtu_tile
 	for corner in slow typical fast; do \
 	  case $$corner in slow) spef=$(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_SPEF_slow).spef;; \
@@ -208,29 +216,29 @@ handoff: top-final tile-final
 	    fast) spef=$(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_SPEF_fast).spef;; esac; \
 	  test -f $$spef || { echo "handoff: FAIL, missing: $$spef"; exit 1; }; \
 	  cp $$spef $(HANDOFF_DIR)/rtu_top_$$corner.spef; \
-	  LEVEL=rtu_top STAGE_IN=$(TOP_DIR)/13_eco.odb VIEW_CORNER=$$corner SPEF=$$spef HANDOFF_DIR=$(HANDOFF_DIR) \
+	  LEVEL=$(HANDOFF_TOP_LEVEL) STAGE_IN=$(HANDOFF_TOP).odb VIEW_CORNER=$$corner SPEF=$$spef HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
 	    || { echo "handoff: FAIL, see $(HANDOFF_DIR)/views_$$corner.log"; exit 1; }; \
 	done
-	cp $(TOP_DIR)/rtu_top.gds constraints/rtu_top.func.sdc constraints/rtu_top.shift.sdc $(HANDOFF_DIR)/
-	cp $(TOP_DIR)/13_eco.odb $(HANDOFF_DIR)/rtu_top.odb && cp $(TOP_DIR)/13_eco.def $(HANDOFF_DIR)/rtu_top.def
-	cp $(TILE_DIR)/rtu_tile.gds $(TILE_VIEWS) $(HANDOFF_DIR)/rtu_tile/
-	cp $(TILE_DIR)/13_eco.odb $(HANDOFF_DIR)/rtu_tile/rtu_tile.odb && cp $(TILE_DIR)/13_eco.def $(HANDOFF_DIR)/rtu_tile/rtu_tile.def
+	cp $(HANDOFF_TOP_GDS) constraints/rtu_top.func.sdc constraints/rtu_top.shift.sdc $(HANDOFF_DIR)/
+	cp $(HANDOFF_TOP).odb $(HANDOFF_DIR)/rtu_top.odb && cp $(HANDOFF_TOP).def $(HANDOFF_DIR)/rtu_top.def
+	cp $(HANDOFF_TILE_GDS) $(HANDOFF_TILE_VIEWS) $(HANDOFF_DIR)/rtu_tile/
+	cp $(HANDOFF_TILE).odb $(HANDOFF_DIR)/rtu_tile/rtu_tile.odb && cp $(HANDOFF_TILE).def $(HANDOFF_DIR)/rtu_tile/rtu_tile.def
 	@# The tile's netlist and parasitics as its sign-off extracted them from the same layout
-	@$(SAME_DEF) $(HANDOFF_TILE_SIGNOFF)/layout/final.def $(TILE_DIR)/13_eco.def \
-	  || { echo "handoff: FAIL, sign-off of the tile did not run on $(TILE_DIR)/13_eco.def"; exit 1; }
+	@$(SAME_DEF) $(HANDOFF_TILE_SIGNOFF)/layout/final.def $(HANDOFF_TILE).def \
+	  || { echo "handoff: FAIL, sign-off of the tile did not run on $(HANDOFF_TILE).def"; exit 1; }
 	cp $(HANDOFF_TILE_SIGNOFF)/layout/final.v $(HANDOFF_DIR)/rtu_tile/rtu_tile.v
 	cp $(HANDOFF_TILE_SIGNOFF)/parasitics/$(HANDOFF_SPEF_slow).spef $(HANDOFF_DIR)/rtu_tile/rtu_tile_slow.spef
 	cp $(HANDOFF_TILE_SIGNOFF)/parasitics/$(HANDOFF_SPEF_typical).spef $(HANDOFF_DIR)/rtu_tile/rtu_tile_typical.spef
 	cp $(HANDOFF_TILE_SIGNOFF)/parasitics/$(HANDOFF_SPEF_fast).spef $(HANDOFF_DIR)/rtu_tile/rtu_tile_fast.spef
 	cp constraints/rtu_tile.func.sdc constraints/rtu_tile.shift.sdc $(HANDOFF_DIR)/rtu_tile/
-	@test -f build/checks/scan/rtu_top_chains.txt || { echo "handoff: FAIL, no scan chain table (make check-scan)"; exit 1; }
-	mkdir -p $(HANDOFF_DIR)/scan && cp build/checks/scan/rtu_top_chains.txt build/checks/scan/rtu_tile_chains.txt $(HANDOFF_DIR)/scan/
+	@test -f $(HANDOFF_CHECKS)/scan/rtu_top_chains.txt || { echo "handoff: FAIL, no scan chain table (make check-scan)"; exit 1; }
+	mkdir -p $(HANDOFF_DIR)/scan && cp $(HANDOFF_CHECKS)/scan/rtu_top_chains.txt $(HANDOFF_CHECKS)/scan/rtu_tile_chains.txt $(HANDOFF_DIR)/scan/
 	@# The BIST runs of sign-off's gate-level simulation on the final netlist
 	ls $(HANDOFF_SIGNOFF)/gatesim/final/run.test=bist*.log > /dev/null || { echo "handoff: FAIL, no BIST run on the final netlist"; exit 1; }
 	mkdir -p $(HANDOFF_DIR)/bist && cp $(HANDOFF_SIGNOFF)/gatesim/final/run.test=bist*.log $(HANDOFF_DIR)/bist/
-	@test -f build/checks/ir/summary.txt || { echo "handoff: FAIL, no IR maps of the tile positions (make check-ir)"; exit 1; }
-	mkdir -p $(HANDOFF_DIR)/ir && cp build/checks/ir/*.png build/checks/ir/summary.txt $(HANDOFF_DIR)/ir/
+	@test -f $(HANDOFF_CHECKS)/ir/summary.txt || { echo "handoff: FAIL, no IR maps of the tile positions (make check-ir)"; exit 1; }
+	mkdir -p $(HANDOFF_DIR)/ir && cp $(HANDOFF_CHECKS)/ir/*.png $(HANDOFF_CHECKS)/ir/summary.txt $(HANDOFF_DIR)/ir/
 	@# The file list: size in bytes, SHA-256 and path of every file
 	cd $(HANDOFF_DIR) && find . -type f ! -name '*.log' ! -name MANIFEST | sort | \
 	  while read -r file; do printf '%s  %s  %s\n' "$$(stat -c %s "$$file")" "$$(sha256sum < "$$file" | cut -c1-64)" "$$file"; done > MANIFEST
