@@ -135,3 +135,86 @@ so.
        cycles.
      - Bench run ``collisions`` with continuous reads to one bank while a dispatch
        waits on a slot of that bank.
+
+Review of the release 1.3 error rule
+------------------------------------
+
+The changed rule of the error lane (the arithmetic document, Error bound, and Why the
+bound holds) was read against the requirements by a reviewer with no part in it, who
+also checked it on about 65,000 random cases in exact arithmetic. No error was found in
+the proof. The rows below are the findings, with the change they led to. Model cases
+are in ``tests/test_rtu_model_eco1.py``, which runs on the patched model, and bench cases
+in the ``special`` run of the patched bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``G = 2 max(B2, F)`` doubled ``B2`` for no gain where ``F`` is no more than a step
+       of ``B2``, as in the common case of a subnormal direction component against an
+       ordinary matrix element (row (0x00000001, 0, 1, 0), origin (1, 0, 1), errors
+       (0, 0, 0x3c00): 0x4002 against release 1.2's 0x3c03).
+     - note
+     - ``G = B2 (+) A`` wherever ``F <= step(B2)``, found by comparing the code of ``F``
+       with the exponent field of ``B2``. The case now gives 0x3c03.
+     - Model case ``test_review_step``; bench cases with ``B2`` up to the top binades
+       beside a one-sided factor.
+   * - E2
+     - ``k_j`` ignores the subnormal's leading one, so ``E`` can exceed the true error by
+       up to about 2^24 (``m = 0x00000001`` against ``x = 0x7f7fffff`` gives 8 for an
+       error of about 4.8e-7).
+     - note
+     - Kept, since it needs an operand above 2^102; the Error bound section says so with
+       this example.
+     - Model case ``test_review_looseness``.
+   * - E3
+     - ``B_j = 2^-24`` for a subnormal ``m_j`` against a finite nonzero ``e_j`` is not
+       needed, because ``|m_j| e_j < 2^-110`` lies in the slack of ``A`` and ``F``.
+     - note
+     - Kept: it is one rule for every nonzero factor and never below release 1.2's.
+     - Model case ``test_review_subnormal_factor``; bench cases of the smallest normal
+       and its predecessor against small and infinite error terms.
+   * - E4
+     - The text did not say that binary16 subnormal error terms are used at their value,
+       so "no operand is subnormal" could be read to include ``e_j``.
+     - ambiguity
+     - The Error bound section says that error terms are used at face value and only
+       binary32 operands are flushed.
+     - Model case ``test_review_half_subnormal`` (row (1, 0, 0, 0), origin (1, 0, 0),
+       errors (0x0001, 0, 0) gives 0x000b).
+   * - E5
+     - The proof did not say that a finite ``r`` needs finite operands, and left a NaN
+       ``m_j`` in ``B_j`` undefined.
+     - gap
+     - The proof starts from finite operands, and the rule gives +Inf for an infinite or
+       NaN ``m_j`` against a nonzero ``e_j``.
+     - Existing bench cases with infinite and NaN operands; model unit tests of
+       ``bound_term``.
+   * - E6
+     - Four statements were loose: ``mh_j`` can equal 2^-125, ``2 max(B2, F)`` can equal
+       ``B2 + 2^-24``, ``mh_j`` can reach 2^128, and ``F`` reaches 2^5 only with a NaN
+       ``r``.
+     - note
+     - Each statement corrected.
+     - The proof's statements; model cases at 0x007fffff and 0x7f7fffff.
+   * - E7
+     - The tile's registers of the flush term used edges that the arithmetic document
+       does not define, ``F`` was not given from its code, and a timing result was stated
+       without its run.
+     - ambiguity
+     - The bullet names the stages by their order, gives ``F = 2^(f - 25)``, and cites
+       the run record of release 1.3 for the missed cycle.
+     - Sign-off ``equiv`` and ``rtl`` of the ECO tile against the patched RTL.
+   * - E8
+     - The release paragraph did not say that the value lane and ``r`` are unchanged and
+       that the new terms depend on the operands alone.
+     - gap
+     - Said in the release paragraph.
+     - Model test that ``r`` of the patched model equals release 1.2's on every random
+       input; sign-off ``equiv`` of the ECO tile.
