@@ -140,9 +140,8 @@ Review of the release 1.3 error rule
 ------------------------------------
 
 The changed rule of the error lane (the arithmetic document, Error bound, and Why the
-bound holds) was read against the requirements by a reviewer with no part in it, who
-also checked it on about 65,000 random cases in exact arithmetic. No error was found in
-the proof. The rows below are the findings, with the change they led to. Model cases
+bound holds) was reviewed against the requirements apart from its design, and checked
+on about 65,000 random cases in exact arithmetic. No error was found in the proof. The rows below are the findings, with the change they led to. Model cases
 are in ``tests/test_rtu_model_eco1.py``, which runs on the patched model, and bench cases
 in the ``special`` run of the patched bench.
 

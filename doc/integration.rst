@@ -371,6 +371,28 @@ The SDCs take the mean clock arrival from a helper of the sign-off command
 same reference, for example with ``-reference_pin`` on one register, as the
 effective SDC of each sign-off timing run shows.
 
+Release 1.3
+-----------
+
+Release 1.3 changes the error bound of the tile so that it also covers subnormal
+operands that the value lane flushes (the arithmetic document, Error bound). It was
+made as a functional ECO on the routed tile of release 1.2 (the run record of release
+1.3). The tile's ports, pins, pin order, outline and abstract LEF are unchanged, and
+the top's layout is release 1.2's to the byte, so the top only takes the tile's new GDS
+and timing views. Latency, throughput and every port's timing budget stay as they were.
+
+The routed tile had no spare cells, so the ECO places new standard cells in free sites
+of the tile (the patched logic, 25 flops and a few repair buffers) and removes the gates
+of the old logic that nothing else reads. The tile's base layers (wells, diffusion,
+poly, contacts and M1) therefore change in every tile, and a metal-only change was not
+possible on this layout. Every cell of release 1.2 keeps its place, size and clock
+connection, and the flops of the top are untouched.
+
+The new flops join the tile's scan chains next to a flop of the same clock gate, which
+makes the tile's chains 543, 553, 552 and 550 flops long. ``make handoff-eco1`` writes
+the views of release 1.3 to ``build/handoff_eco1``, with the same contents as the
+release 1.2 hand-off above.
+
 Open items
 ----------
 

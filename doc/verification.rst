@@ -377,6 +377,52 @@ Setup and hold must have no negative slack. The inputs are the sign-off runs' ow
 ``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef``, and until both levels
 have been signed off the check fails with the missing file.
 
+Release 1.3
+-----------
+
+The ECO of release 1.3 changes the error lane (the arithmetic document, Error bound).
+The released bench stays as it is; ``eco/bench.patch`` changes a copy of it in
+``build/eco1/src``. The testbench model and the tile bench's cases follow the new rule,
+the tile bench's file list takes the new module, and the ``special`` run gets the
+directed cases of the flush term: the three cases that release 1.2 missed, the smallest
+normal and its predecessor as matrix element and as coordinate in every product of
+origin and direction coordinates, against large and ordinary partners and against
+zero, small and infinite error terms, two and three one-sided products, ``B2`` up to the
+top binades beside a one-sided factor, every code of ``F``, and products that are not
+one-sided. The patch adds cases and loosens no check. The model's vectors are written
+again by the patched model with the released seed and count, and each run reads them
+(``+vectors``).
+
+Run once on release 1.2's RTL, the patched bench fails in its ``special`` run alone,
+with 1,252 errors, and passes every other run (``signoff run`` with the patched bench on
+the released RTL, ``--only design,bench``):
+
+::
+
+    BENCH FAIL: 1252 errors in test special
+    output 27 slot 19: error term 0 is 0001, expected 4800 (flush: factor 2^-126 - 2^-149 in product 0 against 2^127, zero terms)
+    output 31 slot 23: error term 0 is 0018, expected 4802 (flush: factor 2^-126 - 2^-149 in product 0 against 2^127 beside ordinary products)
+
+On the patched RTL every run passes at both levels. ``tests/test_rtu_model_eco1.py``
+checks the patched model against release 1.2's (``E`` never lower, equal where no operand
+is subnormal, ``r`` unchanged) and against the exact unflushed sum with each ``X_j`` at
+the ends of its interval, and ``tests/test_rtu_model_eco1_review.py`` holds the cases of
+the review (the design review, E1 to E6). Sign-off's coverage of the patched RTL is
+99.65% of lines and 98.09% of branches. It leaves the same seven items as on release
+1.2, none of them in the new logic: two branches of the APB handshakes
+(``rtu_apb_regs.sv`` lines 374 and 425), the overflow arms of the error adder and tail
+(``rtu_err_add.sv`` 62, ``rtu_err_tail.sv`` 57), and three arms of the sum and product
+rounding (``rtu_fp32_add.sv`` 205, ``rtu_fp32_mul.sv`` 164 and 172).
+
+``make checks-eco1`` runs every own check on the ECO design, with its layouts, views,
+sign-off runs and patched sources: the four-state check on the final netlists of both
+levels, the scan flush of every chain, flat timing, IR at 1.25 times peak power, the
+tile bench, the equivalence of the final ECO tile with the patched RTL, the mutant
+proofs on the patched RTL, and the rest of the table at the top of this document. It
+also compares the tile's ``[frozen]`` exceptions with what the ECO removed and added
+(``make eco1-frozen``), and the top's layout with release 1.2's byte for byte
+(``make eco1-top-frozen``), where sign-off's ``frozen`` check cannot run.
+
 What is not checked
 -------------------
 

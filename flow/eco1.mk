@@ -99,13 +99,18 @@ $(ECO1_TILE_VIEWS) &: $(ECO1_TILE_DIR)/stamps/views $(TILE_VIEWS)
 	cmp $(TILE_DIR)/views/rtu_tile.lef $(ECO1_TILE_DIR)/views/rtu_tile.lef \
 	  || { echo "eco1: the ECO tile's LEF differs from the released one"; exit 1; }
 
-# The top keeps its released layout and takes the ECO tile's GDS.
-$(ECO1_TOP_DIR)/stamps/gds: $(TOP_DIR)/13_eco.odb $(ECO1_TILE_DIR)/rtu_tile.gds FORCE
-	@$(STAMP) $@ $(TOP_DIR)/13_eco.def flow/gds.py $(KIT_LEFS) $(KIT_GDS) $(KIT_LYT) $(ECO1_TILE_DIR)/views/rtu_tile.lef $(ECO1_TILE_DIR)/rtu_tile.gds
+# The top keeps its released layout, copied so that its sign-off compares the copy with
+# the release, and takes the ECO tile's GDS.
+$(ECO1_TOP_DIR)/13_eco.odb: $(TOP_DIR)/13_eco.odb
+	@mkdir -p $(@D)
+	cp $(TOP_DIR)/13_eco.def $(ECO1_TOP_DIR)/13_eco.def && cp $(TOP_DIR)/13_eco.odb $@
+
+$(ECO1_TOP_DIR)/stamps/gds: $(ECO1_TOP_DIR)/13_eco.odb $(ECO1_TILE_DIR)/rtu_tile.gds FORCE
+	@$(STAMP) $@ $(ECO1_TOP_DIR)/13_eco.def flow/gds.py $(KIT_LEFS) $(KIT_GDS) $(KIT_LYT) $(ECO1_TILE_DIR)/views/rtu_tile.lef $(ECO1_TILE_DIR)/rtu_tile.gds
 
 $(ECO1_TOP_DIR)/rtu_top.gds: $(ECO1_TOP_DIR)/stamps/gds
 	@mkdir -p $(@D)
-	$(GDS_RUN) flow/gds.py -rd def_path=$(TOP_DIR)/13_eco.def -rd out=$@ -rd top=rtu_top -rd lyt=$(KIT_LYT) \
+	$(GDS_RUN) flow/gds.py -rd def_path=$(ECO1_TOP_DIR)/13_eco.def -rd out=$@ -rd top=rtu_top -rd lyt=$(KIT_LYT) \
 	  -rd lefs="$(abspath $(KIT_LEFS) $(ECO1_TILE_DIR)/views/rtu_tile.lef $(KIT_DIR)/lef/fakeram7_64x256.lef)" \
 	  -rd gds="$(abspath $(KIT_GDS) $(ECO1_TILE_DIR)/rtu_tile.gds)" -rd allow_empty="$(GDS_ALLOW_EMPTY_rtu_top)" \
 	  > $(ECO1_TOP_DIR)/gds.log 2>&1 || (tail -20 $(ECO1_TOP_DIR)/gds.log; exit 1)
@@ -116,7 +121,7 @@ eco1-final: $(ECO1_TILE_DIR)/rtu_tile.gds $(ECO1_TILE_VIEWS) $(ECO1_TOP_DIR)/rtu
 # The project's own checks on the ECO design: the same checks with its layouts, views,
 # sign-off runs and patched sources, in a folder of their own
 ECO1_CHECKS = build/checks_eco1
-ECO1_CHECK_VARS = CHECKS=$(ECO1_CHECKS) TILE_DEF=$(ECO1_TILE_DIR)/15_eco.def TOP_DEF=$(TOP_DIR)/13_eco.def \
+ECO1_CHECK_VARS = CHECKS=$(ECO1_CHECKS) TILE_DEF=$(ECO1_TILE_DIR)/15_eco.def TOP_DEF=$(ECO1_TOP_DIR)/13_eco.def \
 	TILE_LEF=$(ECO1_TILE_DIR)/views/rtu_tile.lef TILE_SIGNOFF=build/signoff/rtu_tile_eco1 \
 	TOP_SIGNOFF=build/signoff/rtu_top_eco1 IR_OUT=$(ECO1_CHECKS)/ir SOURCES=$(ECO1_SRC) \
 	XCHECK_DESIGN=designs/rtu_top_eco1.json XCHECK_TOP_NETLIST=$(ECO1_CHECKS)/netlist/rtu_top.v \
@@ -125,7 +130,7 @@ ECO1_CHECK_VARS = CHECKS=$(ECO1_CHECKS) TILE_DEF=$(ECO1_TILE_DIR)/15_eco.def TOP
 	EQUIV_WORK=build/equiv_eco1 MUTANT_PROOFS_WORK=build/mutant_proofs_eco1
 
 .PHONY: checks-eco1 handoff-eco1
-checks-eco1: eco1-final eco1-frozen
+checks-eco1: eco1-final eco1-frozen eco1-top-frozen eco1-census
 	$(MAKE) -k checks $(ECO1_CHECK_VARS)
 
 # The exceptions of the tile's [frozen] table against what the ECO removed and added
@@ -136,7 +141,7 @@ eco1-frozen: $(ECO1_TILE_DIR)/14_eco1.odb
 # Views of the ECO design for integration
 handoff-eco1: eco1-final
 	$(MAKE) handoff HANDOFF_DIR=build/handoff_eco1 HANDOFF_SIGNOFF=build/signoff/rtu_top_eco1 \
-	  HANDOFF_TILE_SIGNOFF=build/signoff/rtu_tile_eco1 HANDOFF_TOP_LEVEL=rtu_top_eco1 \
+	  HANDOFF_TILE_SIGNOFF=build/signoff/rtu_tile_eco1 HANDOFF_TOP_LEVEL=rtu_top_eco1 HANDOFF_TOP=$(ECO1_TOP_DIR)/13_eco \
 	  HANDOFF_TOP_GDS=$(ECO1_TOP_DIR)/rtu_top.gds HANDOFF_TILE=$(ECO1_TILE_DIR)/15_eco \
 	  HANDOFF_TILE_GDS=$(ECO1_TILE_DIR)/rtu_tile.gds HANDOFF_TILE_VIEWS="$(ECO1_TILE_VIEWS)" HANDOFF_CHECKS=$(ECO1_CHECKS)
 
@@ -149,3 +154,17 @@ eco1-images: $(ECO1_TILE_DIR)/15_eco.odb
 	DEF=$(ECO1_TILE_DIR)/15_eco.def VIEWS= RESOLUTION=0.15 IMAGE=$(ECO1_TILE_DIR)/doc_routed.png \
 	  $(VIEW_RUN) flow/picture.tcl > $(ECO1_TILE_DIR)/doc_images.log 2>&1
 	convert $(ECO1_TILE_DIR)/doc_routed.png -colors 32 doc/images/rtu_tile_eco1_routed.png
+
+# The top's layout against release 1.2's, byte for byte, where sign-off's frozen check
+# cannot run on an unchanged layout (signoff/pending)
+.PHONY: eco1-top-frozen
+eco1-top-frozen: $(ECO1_TOP_DIR)/13_eco.odb
+	@cmp $(TOP_DIR)/13_eco.def $(ECO1_TOP_DIR)/13_eco.def \
+	  && echo "eco1-top-frozen: pass, the top's layout is release 1.2's byte for byte ($(ECO1_TOP_DIR)/13_eco.def)" \
+	  || { echo "eco1-top-frozen: FAIL, the top's layout differs from release 1.2's"; exit 1; }
+
+# Cells that the ECO added and removed, by class (a report, for runs/)
+.PHONY: eco1-census
+eco1-census: $(ECO1_TILE_DIR)/15_eco.odb
+	@python3 flow/eco1_census.py $(TILE_DIR)/13_eco.def $(ECO1_TILE_DIR)/15_eco.def > $(ECO1_TILE_DIR)/reports/census.tsv
+	@tail -n 1 $(ECO1_TILE_DIR)/reports/census.tsv

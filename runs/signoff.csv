@@ -17,6 +17,24 @@ rtu_tile,setup_slack_ns,0.023746
 rtu_tile,synth_cells,15766
 rtu_tile,timed_endpoints,8692
 rtu_tile,wire_length_um,76990.7
+rtu_tile_eco1,bench_bist_cycles,1286
+rtu_tile_eco1,bench_cycles,4057
+rtu_tile_eco1,bench_latency_cycles,14
+rtu_tile_eco1,bench_sustained_end_ns,2971.5
+rtu_tile_eco1,bench_sustained_start_ns,517.2
+rtu_tile_eco1,bench_transforms_per_cycle,1
+rtu_tile_eco1,cell_area_um2,2590.52
+rtu_tile_eco1,core_area_um2,4411.62
+rtu_tile_eco1,die_area_um2,4777.28
+rtu_tile_eco1,excepted_endpoints,0
+rtu_tile_eco1,exceptions,4
+rtu_tile_eco1,hold_slack_ns,0.011246
+rtu_tile_eco1,period_ns,0.909
+rtu_tile_eco1,power_mw,10.2227
+rtu_tile_eco1,setup_slack_ns,0.025589
+rtu_tile_eco1,synth_cells,16019
+rtu_tile_eco1,timed_endpoints,8792
+rtu_tile_eco1,wire_length_um,79064.9
 rtu_top,bench_bist_cycles,1286
 rtu_top,bench_cycles,4057
 rtu_top,bench_latency_cycles,14
@@ -36,3 +54,22 @@ rtu_top,setup_slack_ns,0.027522
 rtu_top,synth_cells,20936
 rtu_top,timed_endpoints,39842
 rtu_top,wire_length_um,1.03719e+06
+rtu_top_eco1,bench_bist_cycles,1286
+rtu_top_eco1,bench_cycles,4057
+rtu_top_eco1,bench_latency_cycles,14
+rtu_top_eco1,bench_sustained_end_ns,2971.5
+rtu_top_eco1,bench_sustained_start_ns,517.2
+rtu_top_eco1,bench_transforms_per_cycle,1
+rtu_top_eco1,cell_area_um2,5005.39
+rtu_top_eco1,core_area_um2,39336.8
+rtu_top_eco1,die_area_um2,87359.3
+rtu_top_eco1,excepted_endpoints,712
+rtu_top_eco1,exceptions,18
+rtu_top_eco1,hold_slack_ns,0.014172
+rtu_top_eco1,max_delays_ns,10.909
+rtu_top_eco1,period_ns,0.909
+rtu_top_eco1,power_mw,151.714
+rtu_top_eco1,setup_slack_ns,0.027522
+rtu_top_eco1,synth_cells,20936
+rtu_top_eco1,timed_endpoints,39842
+rtu_top_eco1,wire_length_um,1.03719e+06

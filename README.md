@@ -16,26 +16,48 @@ The routed tile, the placed top and an IR map of each tile row and rail are in
 
 ## Status
 
-**Release 1.2 is commit f6e12bb.** In a fresh clone of that commit, with an empty HOME
-and an empty build folder, `make signoff` rebuilt both levels, gave **SIGNOFF PASS** for
-`rtu_tile` and for `rtu_top` with `--release` (nothing open, every recorded figure within
-2% of `runs/signoff.csv`), passed every own check and wrote the hand-off views in 37 minutes
-(`runs/23-release-1.2.rst`). The first candidate of release 1.2, commit b93b27f, failed
-the top's scan flush in its release run (`runs/22-release-1.2.rst`); the top's gate
-copies now follow the scan stitch's regions, and three aims missed by that candidate
-are met (run 23). Release 1.2 rebuilds the top's layout: the layout tool's crosstalk
-repair is off, the operand broadcast is a planned repeater tree (`flow/broadcast.tcl`,
-the floorplan document, Operand broadcast), the scan chains follow the clock tree's
-branches with lock-up latches, the flow's extraction is fitted to sign-off's
-(`runs/20-flow-correlation.rst`), the output gate's copies get a clock buffer each, the
-post-route repair trims the hold buffers that the routed top does not need, and no cell
-row stands under a bank's bottom edge. The tile, the RTL and the bench are those of
-release 1.1 (commit aaa38ba); the tile's sign-off figures equal release 1.1's to the last
-digit. Both modes (`func`, `shift`) are signed off at the slow, typical and fast
-corners, with the outline goals (`die_area_um2`) met. The RTL is frozen at commit
-e33213e (see the specification, RTL freeze).
+**Release 1.3 is an ECO on release 1.2: the error bound now also covers the subnormal
+operands that the value lane flushes** (the arithmetic document, Error bound). The
+change is a functional ECO of the routed tile of release 1.2: the patches in `eco/`
+change the RTL, the model and the bench in a copy (`build/eco1/src`), and
+`flow/eco1_tile.tcl` puts the patched cones into the routed tile with every cell of
+release 1.2 held in place. The tile's pins, outline and LEF are unchanged, and the top's
+layout is release 1.2's to the byte; it takes the new tile's GDS and views. The
+released RTL, model, bench and flow are unchanged, and `make` still rebuilds release 1.2
+with the same DEFs. The record of the work is `runs/24-release-1.3.rst`.
 
-Targets of release 1.2 for the top (figures of the release layout, run 23):
+In the working tree, sign-off gave **SIGNOFF PASS** for `rtu_tile_eco1` and
+**SIGNOFF OPEN** for `rtu_top_eco1`, whose only open item is a `tool:` row: sign-off's
+`frozen` check refuses a start layout equal to the final one byte for byte, which is what
+an unchanged top is, and `make eco1-top-frozen` stands in (`signoff/pending`). So
+release 1.3 cannot give SIGNOFF PASS with `--release` for `rtu_top_eco1`. The release
+run in a fresh clone is recorded in run 24.
+
+Targets of release 1.3 (release 1.2's figures from run 23, release 1.3's from run 24):
+
+| figure | release 1.2 | release 1.3 | target | met | source |
+|---|---|---|---|---|---|
+| tile setup at SS / hold, sign-off | +23.7 / +11.2 ps | +25.6 / +11.2 ps | at least +18 / +10 ps | yes | sign-off `slack` |
+| top setup at SS / hold, sign-off | +27.5 / +14.2 ps | +27.5 / +14.2 ps | at least +20 / +10 ps | yes | sign-off `slack` |
+| flat timing, setup at SS / hold at FF | +18.3 / +11.2 ps | +18.4 / +11.2 ps | at least +15 / +8 ps | yes | `checks/flat_timing.tcl` |
+| tile power at the sustained stream | 10.155 mW | 10.223 mW | at most 10.40 mW | yes | sign-off `power` |
+| tile static IR at peak, VDD / VSS (share 0.4%) | 0.165 / 0.155% | 0.165 / 0.155% | at most 0.25% | yes | sign-off `ir`, tile |
+| top static IR at peak, VDD / VSS (share 2.0%) | 1.63 / 1.68% | 1.63 / 1.68% | at most 1.80% | yes | sign-off `ir`, top |
+| IR at 1.25 times peak, top / worst tile position | 2.18% / 1.39% | 2.18% / 1.40% (`u_tile_3`, VDD) | at most 3% | yes | `checks/ir_summary.py` |
+| start cells moved, tile / top | - | 0 / 0, no cell added at the top | 0 / 0 | yes | sign-off `frozen` (tile); `make eco1-top-frozen` (top) |
+| cells the ECO adds per tile, by class | - | 275 cone cells, 25 scan flops, 10 repair buffers and inverters; 43 gates removed | recorded | yes | `make eco1-census` |
+| longest scan chain | 681 | 691 at the top (tile chains 543 to 553), all 36 flushed | at most 700, every chain flushed | yes | `checks/scan_chains.py` |
+
+**Release 1.2 is commit f6e12bb.** Its release run in a fresh clone gave SIGNOFF PASS
+for `rtu_tile` and `rtu_top` with `--release`, passed every own check and wrote the
+hand-off views in 37 minutes (`runs/23-release-1.2.rst`). It rebuilt the top's layout
+of release 1.1 (crosstalk repair off, a planned operand broadcast, scan chains along the
+clock tree's branches with lock-up latches, the flow's extraction fitted to sign-off's,
+trimmed hold buffers). Its tile, RTL and bench are those of release 1.1 (commit
+aaa38ba). Both modes (`func`, `shift`) are signed off at the slow, typical and fast
+corners, with the outline goals (`die_area_um2`) met. The RTL of releases 1.0 to 1.2 is
+frozen at commit e33213e (see the specification, RTL freeze). Its targets for the top
+(figures of the release layout, run 23):
 
 | figure | release 1.1 | target | release 1.2 | met | source |
 |---|---|---|---|---|---|
@@ -50,6 +72,9 @@ Targets of release 1.2 for the top (figures of the release layout, run 23):
 
 The target that is not met is listed in `signoff/pending` under a key without a colon,
 with its best figure and cause, and in Open and noted below.
+
+The specification's limits on release 1.2 (run 23); release 1.3 changes only the tile
+figures in the table above:
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -125,7 +150,7 @@ Open and noted:
 | `make model-test` | unit tests of the reference model |
 | `make flow-tile`, `make tile-final` | the tile through placement, then to GDS and its views |
 | `make flow-top`, `make top-final` | the top through placement, then to GDS |
-| `make signoff` | both levels from a clean checkout, sign-off with the release bars, the own checks, then `make handoff` |
+| `make signoff` | both levels and the ECO from a clean checkout, sign-off of all four configurations with the release bars, the own checks and hand-off of release 1.3 |
 | `make handoff` | databases, DEF, GDS, LEF, Liberty, netlists, SPEF per corner, SDCs, IR maps, BIST runs, scan tables and a MANIFEST in `build/handoff` |
 | `make doc-images` | the layout pictures in `doc/images` |
 | `make checks` | the own checks beside sign-off (run with `-k`) |
@@ -133,6 +158,11 @@ Open and noted:
 | `make mutant-proofs` | equivalence proofs of the mutants that no input reveals |
 | `make census` | the top's own cells by class and net group, with sign-off's power of each |
 | `make flow-correlation` | the flow's setup slack against sign-off's on the top's 50 worst endpoints |
+| `make eco1-src` | the released sources with the patches of `eco/`, in `build/eco1/src` |
+| `make eco1-final` | the ECO of release 1.3 on the routed tile, its GDS and views, and the top's GDS with it |
+| `make checks-eco1`, `make handoff-eco1` | the own checks and the hand-off views (`build/handoff_eco1`) of release 1.3 |
+| `make eco1-census`, `make eco1-frozen`, `make eco1-top-frozen` | the cells the ECO added and removed; its `[frozen]` exceptions; the top's layout against release 1.2's |
+| `make eco1-images` | the pictures of the ECO tile in `doc/images` |
 
 The project needs the sign-off command `signoff` (configurations in `signoff/`), the
 ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, OpenROAD, KLayout, Verilator
