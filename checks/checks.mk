@@ -21,8 +21,9 @@ need = @for file in $(2); do test -f $$file || { echo "$(1): FAIL, missing: $$fi
 	check-scan check-ir check-tile-ir check-flat-timing equiv-tile hold-table tile-bench mutant-proofs census
 
 # With -k every check runs, whatever the others give.
-checks: check-slvt check-cell-count check-floorplan-targets check-clock-tree check-xcheck check-scan \
+CHECK_TARGETS ?= check-slvt check-cell-count check-floorplan-targets check-clock-tree check-xcheck check-scan \
 	check-ir check-flat-timing equiv-tile hold-table tile-bench mutant-proofs census
+checks: $(CHECK_TARGETS)
 
 # Netlists of the layouts. No rule here names a file that the flow builds, so a check
 # never starts a layout stage; a netlist is written again when its DEF is newer or

@@ -417,8 +417,11 @@ rounding (``rtu_fp32_add.sv`` 205, ``rtu_fp32_mul.sv`` 164 and 172).
 ``make checks-eco1`` runs every own check on the ECO design, with its layouts, views,
 sign-off runs and patched sources: the four-state check on the final netlists of both
 levels, the scan flush of every chain, flat timing, IR at 1.25 times peak power, the
-tile bench, the equivalence of the final ECO tile with the patched RTL, the mutant
-proofs on the patched RTL, and the rest of the table at the top of this document. It
+tile bench, the mutant proofs on the patched RTL, and the rest of the table at the top
+of this document. The equivalence check of the placed tile is left out: on the routed
+ECO tile the equivalence tool pairs no copy of the tree step's clock gates and gives no
+answer (run 24), and sign-off's ``equiv`` and ``rtl`` prove that tile against the patched
+netlist and RTL. It
 also compares the tile's ``[frozen]`` exceptions with what the ECO removed and added
 (``make eco1-frozen``), and the top's layout with release 1.2's byte for byte
 (``make eco1-top-frozen``), where sign-off's ``frozen`` check cannot run.

@@ -130,8 +130,11 @@ ECO1_CHECK_VARS = CHECKS=$(ECO1_CHECKS) TILE_DEF=$(ECO1_TILE_DIR)/15_eco.def TOP
 	EQUIV_WORK=build/equiv_eco1 MUTANT_PROOFS_WORK=build/mutant_proofs_eco1
 
 .PHONY: checks-eco1 handoff-eco1
+# equiv-tile is left out: it proves the flow's placed tile, and on the routed ECO tile
+# the equivalence tool pairs no copy of the tree step's clock gates and gives no answer
+# (run 24). Sign-off's equiv and rtl prove the ECO tile against the patched netlist and RTL.
 checks-eco1: eco1-final eco1-frozen eco1-top-frozen eco1-census
-	$(MAKE) -k checks $(ECO1_CHECK_VARS)
+	$(MAKE) -k checks $(ECO1_CHECK_VARS) CHECK_TARGETS="$(filter-out equiv-tile,$(CHECK_TARGETS))"
 
 # The exceptions of the tile's [frozen] table against what the ECO removed and added
 .PHONY: eco1-frozen
