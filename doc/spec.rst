@@ -255,3 +255,8 @@ runs of both levels (runs 10 and 12) called for no RTL change, and the open item
 top are in its layout. From here on a change to ``rtl/`` needs a reason from a sign-off
 report, a review finding or a failing test. The reason is written in the commit message
 and in a record under ``runs/``.
+
+Release 1.3 leaves ``rtl/``, the model and the bench as they were and changes the error
+lane by the patches in ``eco/``, which the build applies to a copy (the arithmetic
+document, Error bound, and the integration notes, Release 1.3). A further change takes
+the same form: a patch with its reason, and a record under ``runs/``.

@@ -108,13 +108,124 @@ The tile has 18,239 cells, against 17,972 in release 1.2.
 Before and after
 ----------------
 
-=========================================  =============  =============  ==============
-figure                                     release 1.2    release 1.3    target
-=========================================  =============  =============  ==============
-tile setup at SS, sign-off                 +23.7 ps       +25.6 ps       at least +18
-tile hold, sign-off                        +11.2 ps       +11.2 ps       at least +10
-tile power at the sustained stream         10.155 mW      10.223 mW      at most 10.40
-tile static IR at peak, VDD / VSS          0.165 / 0.155% 0.165 / 0.155% at most 0.25%
-start cells moved, tile                    n/a            0              0
-cells added / removed, tile                n/a            310 / 43       recorded
-=========================================  =============  =============  ==============
+Sign-off with ``--record`` (commit 4dbb126's layouts, which the release commit keeps)
+and ``make checks-eco1`` on the same layouts:
+
+=========================================  ===============  ===============  ===============
+figure                                     release 1.2      release 1.3      target
+=========================================  ===============  ===============  ===============
+tile setup at SS / hold, sign-off          +23.7 / +11.2 ps +25.6 / +11.2 ps at least +18 / +10
+top setup at SS / hold, sign-off           +27.5 / +14.2 ps +27.5 / +14.2 ps at least +20 / +10
+flat timing, setup SS / hold FF            +18.3 / +11.2 ps +18.4 / +11.2 ps at least +15 / +8
+tile power at the sustained stream         10.155 mW        10.223 mW        at most 10.40
+top power at the sustained stream          151.2 mW         151.7 mW         none
+tile static IR at peak, VDD / VSS          0.165 / 0.155%   0.165 / 0.155%   at most 0.25%
+top static IR at peak, VDD / VSS           1.63 / 1.68%     1.63 / 1.68%     at most 1.80%
+IR at 1.25 x, top / worst tile position    2.18 / 1.39%     2.18 / 1.40%     at most 3%
+start cells moved, tile / top              n/a              0 / 0            0 / 0
+cells added / removed, tile                n/a              310 / 43         recorded
+longest scan chain (top, with the tile)    681              691              at most 700
+coverage of lines / branches               99.6 / 98.0%     99.65 / 98.09%   99.6 / 98.0%
+=========================================  ===============  ===============  ===============
+
+The tile's chains are 543, 553, 552 and 550 flops; all 36 chains of the top flush, with
+its 30 lock-up latches. ``rtu_tile_eco1`` gave SIGNOFF PASS (28 passed) and
+``rtu_top_eco1`` SIGNOFF OPEN, 29 passed and ``frozen`` open:
+
+::
+
+    ERROR frozen 0 of 1 items passed
+     error run: frozen.start is the final layout itself
+
+The top's layout is release 1.2's to the byte (``make eco1-top-frozen``), which the check
+refuses to compare, and it reads no database of the layout tool in use (schema 0.139
+against its 0.129). The row ``rtu_top_eco1:frozen:run`` of ``signoff/pending`` starts
+with ``tool:``; ``cmp`` of the two DEFs stands in, and fails on a copy with one changed
+placement. Under ``--release`` the row does not count, so ``rtu_top_eco1`` cannot give
+SIGNOFF PASS there.
+
+Bench, coverage and mutants
+---------------------------
+
+The patched bench's twelve runs take about 1.4 s together; ``special`` checks 5,694
+outputs (5,196 before) and about 200 labelled flush cases, each sent twice so that it
+reaches every tile. In the top bench a subnormal coordinate can carry only zero error
+terms, because a dispatch writes zero terms and results are flushed; the tile bench
+takes 288 more cases of subnormal coordinates with nonzero and infinite terms, and
+passes 137,034 outputs on the patched tile. On release 1.2's RTL only ``special`` fails
+(1,252 errors, each a wrong error term with the value unchanged), the other eleven runs
+having no subnormal operand.
+
+Coverage of the patched RTL by sign-off: the top's run 99.65% of lines and 98.09% of
+branches, the tile's own 98.95% and 97.01%, both leaving only items that release 1.2
+left too; every new line and branch is covered.
+
+Sign-off's mutant draws on the patched design (caught of 30 over all modules, of 20 in
+control logic; the bars are 26 and 14):
+
+========  =============  =============
+draw      top            tile
+========  =============  =============
+default   30, 20         29, 19
+seed 2    28, 20         29, 20
+seed 3    28, 19         29, 20
+seed 4    30, 18         30, 20
+seed 5    27, 19         30, 19
+seed 6    29, 20         30, 18
+========  =============  =============
+
+No survivor lies in ``rtu_err_flush.sv`` or on a changed line. Three are not among the
+survivors that the verification document lists, and are argued here, not proved:
+``rtu_err_product.sv`` line 54 (the term's normalization, top seed 3) changes only
+``e = 0x0001``, which still reads as 2^-24; line 75, bit 0 of the factor's field in the
+infinity test (top seed 5), trades fields 0xFE and 0xFF, where the product overflows to
++Inf either way, as in the proved mutant ``product_infinite_bit_0``; and
+``rtu_err_tail.sv`` line 40, bit 7 of the sticky mask (top seed 5), is logic of release
+1.2 outside the ECO. The other survivors are release 1.2's.
+
+Own checks
+----------
+
+``make checks-eco1`` passed every check it runs. The check of the placed tile's
+equivalence (``equiv-tile``) is left out: on the routed ECO tile the equivalence tool
+paired no copy of the tree step's clock gates and gave no answer (exit 2,
+``INCONCLUSIVE``), and sign-off's ``equiv`` and ``rtl`` prove that tile against the
+patched netlist and RTL (48 of 6,601 compare points of ``rtl`` rest on random cycles).
+
+Release run
+-----------
+
+Commit 5f417c8 in a fresh clone, with an empty HOME and an empty build folder, under
+``env -i``: ``make signoff SIGNOFF_JOBS=12 CHECK_THREADS=8`` ran from 04:45 to 05:57 UTC
+(72 minutes) and ended with make's status 2, carried from the top ECO's sign-off:
+
+===================  =================================================================
+configuration        verdict with ``--release``
+===================  =================================================================
+``rtu_tile``         SIGNOFF PASS, 27 passed, record 20 of 20
+``rtu_top``          SIGNOFF PASS, 29 passed, record 21 of 21
+``rtu_tile_eco1``    SIGNOFF PASS, 28 passed, record 20 of 20
+``rtu_top_eco1``     SIGNOFF FAIL, 29 passed, ``frozen`` failed (the ``tool:`` row, which
+                     ``--release`` does not let stand), record 21 of 21
+===================  =================================================================
+
+Every own check of ``make checks-eco1`` passed, and ``make handoff-eco1`` wrote 48 files
+(``runs/excerpts/rtu_tile_eco1_signoff.txt``, ``rtu_top_eco1_signoff.txt``,
+``checks_eco1.txt``). The clone's DEFs of release 1.2 (both levels), the ECO tile's
+``15_eco.def`` and Liberty views, and the top's copy are byte for byte the working
+tree's; the GDS files differ only in the time stamps that the stream writer puts in.
+The lock check reads N/A in the clone, which carries no locked files; in the working
+checkout it passes at all four configurations. A CI trial of the same commit (clean
+clone, ``env -i``, empty HOME, ``.ci/run``) passed in 796 s beside the release run.
+
+What failed or went unchecked
+-----------------------------
+
+- ``rtu_top_eco1`` is not signed off with ``--release``: only its ``frozen`` check
+  fails, for the tool reason above, and ``make eco1-top-frozen`` stands in.
+- The own equivalence check of the placed tile was not run on the routed ECO tile
+  (no answer from the tool, also with copies of clock gates allowed).
+- Three mutant survivors are argued, not proved (above).
+- Unchanged from release 1.2: the memories have typical views only, scan capture and
+  ATPG, dynamic IR drop and electromigration are not checked, and sign-off's DRC judges
+  a sample of windows.

@@ -75,6 +75,14 @@ run   what                         stage         WNS ps  TNS ps  hold    overflo
 23    release 1.2, tile sign-off   sign-off      +23.7   0       +11.2   n/a       0    2,558
 23    release 1.2, top sign-off    sign-off      +27.5   0       +14.2   n/a       0    5,005
 23    release 1.2, flat timing     checks        +18.3   0       +11.2   n/a       n/a  n/a
+24    a: ECO tile, B2 (+) F adder  15_eco        -353.9  n/a     +13.6   0         0    n/a
+24    b: ECO tile, 2 max(B2, F)    15_eco        -67.9   n/a     +13.5   0         0    n/a
+24    c: ECO tile, levels staged   15_eco        +18.0   0       +11.7   0         0    n/a
+24    c: ECO tile, levels staged   sign-off      +26.1   0       +11.1   n/a       n/a  2,590
+24    release 1.3, ECO tile        15_eco        +17.3   0       +11.8   0         0    n/a
+24    release 1.3, tile sign-off   sign-off      +25.6   0       +11.2   n/a       0    2,591
+24    release 1.3, top sign-off    sign-off      +27.5   0       +14.2   n/a       0    5,005
+24    release 1.3, flat timing     checks        +18.4   0       +11.2   n/a       n/a  n/a
 ====  ===========================  ============  ======  ======  ======  ========  ===  ============
 
 The WNS of run 01 is the synthesis tool's own estimate of the layout. The top's area

@@ -12,7 +12,8 @@ product with its error lane, around a spine with four 64x256 SRAM banks.
 
 The routed top: the spine with its four memory banks between two rows of four tiles.
 The routed tile, the placed top and an IR map of each tile row and rail are in
-`doc/images/`.
+`doc/images/`, with the tile of release 1.3, routed (`rtu_tile_eco1_routed.png`) and with
+the cells that its ECO added in red (`rtu_tile_eco1_cells.png`).
 
 ## Status
 
@@ -26,14 +27,19 @@ layout is release 1.2's to the byte; it takes the new tile's GDS and views. The
 released RTL, model, bench and flow are unchanged, and `make` still rebuilds release 1.2
 with the same DEFs. The record of the work is `runs/24-release-1.3.rst`.
 
-In the working tree, sign-off gave **SIGNOFF PASS** for `rtu_tile_eco1` and
-**SIGNOFF OPEN** for `rtu_top_eco1`, whose only open item is a `tool:` row: sign-off's
-`frozen` check refuses a start layout equal to the final one byte for byte, which is what
-an unchanged top is, and `make eco1-top-frozen` stands in (`signoff/pending`). So
-release 1.3 cannot give SIGNOFF PASS with `--release` for `rtu_top_eco1`. The release
-run in a fresh clone is recorded in run 24.
+**The release candidate of 1.3 is commit 5f417c8.** In a fresh clone of it, with an
+empty HOME and an empty build folder, `make signoff` rebuilt release 1.2, applied the
+ECO and ran in 72 minutes (run 24). With `--release`, `rtu_tile`, `rtu_top` and
+`rtu_tile_eco1` gave **SIGNOFF PASS**, each record check within 2%. `rtu_top_eco1` passed
+29 checks and failed only `frozen`, on a `tool:` row: sign-off's `frozen` check refuses a
+start layout equal to the final one byte for byte, which is what the unchanged top is, and
+`make eco1-top-frozen` stands in (`signoff/pending`). So `make signoff` ends with an error
+status, and release 1.3 is not signed off at the top under the release bars. Every own
+check on the ECO design passed and `make handoff-eco1` wrote 48 files. A CI trial of the
+same commit passed in 796 s.
 
-Targets of release 1.3 (release 1.2's figures from run 23, release 1.3's from run 24):
+Targets of release 1.3 (release 1.2's figures from run 23, release 1.3's from run 24, the
+release run of 5f417c8 and the working tree giving the same layouts):
 
 | figure | release 1.2 | release 1.3 | target | met | source |
 |---|---|---|---|---|---|
@@ -100,6 +106,25 @@ figures in the table above:
 
 Open and noted:
 
+- Release 1.3 cannot give SIGNOFF PASS with `--release` for `rtu_top_eco1`: sign-off's
+  `frozen` check refuses a start layout equal to the final one byte for byte, which is
+  what the unchanged top is, and it reads no database of the layout tool in use. The
+  `tool:` row `rtu_top_eco1:frozen:run` in `signoff/pending` says so, and
+  `make eco1-top-frozen`, which compares the two DEFs byte for byte, stands in (run 24).
+- The own check of the placed tile's equivalence is not run on the routed ECO tile,
+  where the equivalence tool pairs no copy of the tree step's clock gates and gives no
+  answer. Sign-off's `equiv` and `rtl` prove that tile against the patched netlist and
+  RTL; `rtl` rests on random cycles for 48 of its 6,601 compare points.
+- The flush term is coarse by design: it reads only the exponent of the normal operand,
+  so a tiny subnormal against an operand above 2^102 can give `E` up to about 2^24 above
+  the true error, and where `F` exceeds a step of `B2` the lane takes `2 max(B2, F)` for
+  their sum (the arithmetic document, Error bound; the design review, E1 to E3).
+- The ECO changes the tile's base layers; a metal-only change was not possible on this
+  layout, which has no spare cells (the integration notes, Release 1.3).
+- Three survivors of sign-off's mutant draws on release 1.3 (`rtu_err_product.sv` lines
+  54 and 75, `rtu_err_tail.sv` line 40) are argued equivalent in run 24 and not proved;
+  none lies in the new logic. The tile's own coverage is 98.95% of lines and 97.01% of
+  branches, the whole RTL's 99.65% and 98.09%, each leaving only release 1.2's items.
 - One aim of release 1.2 is missed after three attempts (`signoff/pending`, runs 20
   and 23): the flow reads 45 of the top's 50 worst paths within 3 ps of sign-off; the
   other five, the clock-gating checks of the output gate's copies, it reads 3.00 to
@@ -146,7 +171,7 @@ Open and noted:
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks of every landing, also run by `.ci/run` (about 10 minutes) |
+| `make ci` | the checks of every landing, also run by `.ci/run` (about 13 minutes) |
 | `make model-test` | unit tests of the reference model |
 | `make flow-tile`, `make tile-final` | the tile through placement, then to GDS and its views |
 | `make flow-top`, `make top-final` | the top through placement, then to GDS |
