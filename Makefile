@@ -61,10 +61,6 @@ signoff: tile-final top-final eco1-final
 	signoff run signoff/rtu_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out build/signoff/rtu_tile
 	signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out build/signoff/rtu_top
 	signoff run signoff/rtu_tile_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out build/signoff/rtu_tile_eco1
-	@# The own checks and the hand-off need the top's run even where it fails, so its
-	@# verdict decides make's status at the end (signoff/pending, rtu_top_eco1:frozen).
-	signoff run signoff/rtu_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out build/signoff/rtu_top_eco1; \
-	  echo $$? > build/signoff/rtu_top_eco1.status
+	signoff run signoff/rtu_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out build/signoff/rtu_top_eco1
 	$(MAKE) -k checks-eco1
 	$(MAKE) handoff-eco1
-	@exit $$(cat build/signoff/rtu_top_eco1.status)

@@ -424,7 +424,7 @@ answer (run 24), and sign-off's ``equiv`` and ``rtl`` prove that tile against th
 netlist and RTL. It
 also compares the tile's ``[frozen]`` exceptions with what the ECO removed and added
 (``make eco1-frozen``), and the top's layout with release 1.2's byte for byte
-(``make eco1-top-frozen``), where sign-off's ``frozen`` check cannot run.
+(``make eco1-top-frozen``), beside sign-off's ``frozen`` check of the top.
 
 What is not checked
 -------------------

@@ -158,8 +158,8 @@ eco1-images: $(ECO1_TILE_DIR)/15_eco.odb
 	  $(VIEW_RUN) flow/picture.tcl > $(ECO1_TILE_DIR)/doc_images.log 2>&1
 	convert $(ECO1_TILE_DIR)/doc_routed.png -colors 32 doc/images/rtu_tile_eco1_routed.png
 
-# The top's layout against release 1.2's, byte for byte, where sign-off's frozen check
-# cannot run on an unchanged layout (signoff/pending)
+# The top's layout against release 1.2's, byte for byte, beside sign-off's frozen check,
+# which compares it with the layout that release 1.2's sign-off wrote out
 .PHONY: eco1-top-frozen
 eco1-top-frozen: $(ECO1_TOP_DIR)/13_eco.odb
 	@cmp $(TOP_DIR)/13_eco.def $(ECO1_TOP_DIR)/13_eco.def \

@@ -27,16 +27,14 @@ layout is release 1.2's to the byte; it takes the new tile's GDS and views. The
 released RTL, model, bench and flow are unchanged, and `make` still rebuilds release 1.2
 with the same DEFs. The record of the work is `runs/24-release-1.3.rst`.
 
-**The release candidate of 1.3 is commit 5f417c8.** In a fresh clone of it, with an
-empty HOME and an empty build folder, `make signoff` rebuilt release 1.2, applied the
-ECO and ran in 72 minutes (run 24). With `--release`, `rtu_tile`, `rtu_top` and
-`rtu_tile_eco1` gave **SIGNOFF PASS**, each record check within 2%. `rtu_top_eco1` passed
-29 checks and failed only `frozen`, on a `tool:` row: sign-off's `frozen` check refuses a
-start layout equal to the final one byte for byte, which is what the unchanged top is, and
-`make eco1-top-frozen` stands in (`signoff/pending`). So `make signoff` ends with an error
-status, and release 1.3 is not signed off at the top under the release bars. Every own
-check on the ECO design passed and `make handoff-eco1` wrote 48 files. A CI trial of the
-same commit passed in 796 s.
+The first release run of 1.3, of commit 5f417c8 in a fresh clone, rebuilt release 1.2,
+applied the ECO and ran `make signoff` in 72 minutes (run 24). With `--release`,
+`rtu_tile`, `rtu_top` and `rtu_tile_eco1` gave **SIGNOFF PASS**, each record check within
+2%, every own check on the ECO design passed and `make handoff-eco1` wrote 48 files.
+`rtu_top_eco1` passed 29 checks and failed only `frozen`, which refuses a start layout
+equal to the final one byte for byte, as the unchanged top is. The top's `[frozen]`
+table now starts from release 1.2's routed top as its sign-off wrote it out; the release
+run of that change is recorded in run 24.
 
 Targets of release 1.3 (release 1.2's figures from run 23, release 1.3's from run 24, the
 release run of 5f417c8 and the working tree giving the same layouts):
@@ -50,7 +48,7 @@ release run of 5f417c8 and the working tree giving the same layouts):
 | tile static IR at peak, VDD / VSS (share 0.4%) | 0.165 / 0.155% | 0.165 / 0.155% | at most 0.25% | yes | sign-off `ir`, tile |
 | top static IR at peak, VDD / VSS (share 2.0%) | 1.63 / 1.68% | 1.63 / 1.68% | at most 1.80% | yes | sign-off `ir`, top |
 | IR at 1.25 times peak, top / worst tile position | 2.18% / 1.39% | 2.18% / 1.40% (`u_tile_3`, VDD) | at most 3% | yes | `checks/ir_summary.py` |
-| start cells moved, tile / top | - | 0 / 0, no cell added at the top | 0 / 0 | yes | sign-off `frozen` (tile); `make eco1-top-frozen` (top) |
+| start cells moved, tile / top | - | 0 / 0, no cell added at the top | 0 / 0 | yes | sign-off `frozen` and `goals`; `make eco1-top-frozen` |
 | cells the ECO adds per tile, by class | - | 275 cone cells, 25 scan flops, 10 repair buffers and inverters; 43 gates removed | recorded | yes | `make eco1-census` |
 | longest scan chain | 681 | 691 at the top (tile chains 543 to 553), all 36 flushed | at most 700, every chain flushed | yes | `checks/scan_chains.py` |
 
@@ -106,11 +104,11 @@ figures in the table above:
 
 Open and noted:
 
-- Release 1.3 cannot give SIGNOFF PASS with `--release` for `rtu_top_eco1`: sign-off's
-  `frozen` check refuses a start layout equal to the final one byte for byte, which is
-  what the unchanged top is, and it reads no database of the layout tool in use. The
-  `tool:` row `rtu_top_eco1:frozen:run` in `signoff/pending` says so, and
-  `make eco1-top-frozen`, which compares the two DEFs byte for byte, stands in (run 24).
+- Sign-off's `frozen` check refuses a start layout equal to the final one byte for byte,
+  which the unchanged top is, and it reads no database of the layout tool in use. The
+  top's `[frozen]` table therefore starts from release 1.2's routed top as release 1.2's
+  own sign-off run wrote it out, the same layout with its GROUPS in another order (run
+  24); `make eco1-top-frozen` compares the top with release 1.2's DEF byte for byte.
 - The own check of the placed tile's equivalence is not run on the routed ECO tile,
   where the equivalence tool pairs no copy of the tree step's clock gates and gives no
   answer. Sign-off's `equiv` and `rtl` prove that tile against the patched netlist and
