@@ -21,3 +21,6 @@ TILE_BENCH_RUN = sh tools/tile_bench.sh verilator 20000 1
 
 # Equivalence proofs of mutants that no input reveals (tools/mutant_proofs.sh)
 MUTANT_PROOFS_RUN = bash tools/mutant_proofs.sh
+
+# Job of the equivalence of a routed tile, whose clock gates the tree step copied
+EQUIV_ROUTED_JOB = tools/equiv_tile_routed.yaml

@@ -1,5 +1,6 @@
 #!/bin/bash
 # Equivalence of the placed tile with its RTL: equiv_tile.sh NETLIST SOURCES...
+# EQUIV_JOB names another job file (tools/equiv_tile_routed.yaml for a routed tile).
 # eqcheck refuses paths through a symbolic link and inputs in its working folder, so it
 # runs in the real folder behind build/equiv with its inputs in in/.
 set -euo pipefail
@@ -30,7 +31,7 @@ python3 checks/drop_ports.py "$netlist" "$work/in/net.v" scan_out
 
 cp -r ${EQUIV_STAGES:-build/rtu_tile/synth/stages} "$work/in/stages"
 {
-  cat tools/equiv_tile.yaml
+  cat ${EQUIV_JOB:-tools/equiv_tile.yaml}
   echo "liberty_files: [$(IFS=,; echo "${libraries[*]}" | sed 's/,/, /g')]"
 } > "$work/job.yaml"
 
