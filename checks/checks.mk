@@ -190,11 +190,12 @@ EQUIV_LAYOUT ?= build/rtu_tile/9_place
 EQUIV_SOURCES ?= $(TILE_RTL)
 EQUIV_STAGES ?= build/rtu_tile/synth/stages
 EQUIV_WORK ?= build/equiv
+EQUIV_JOB ?= tools/equiv_tile.yaml
 equiv-tile: $(EQUIV_LAYOUT).odb
 	@mkdir -p $(EQUIV_WORK)
 	@DEF=$(EQUIV_LAYOUT).def VIEWS= NETLIST=$(EQUIV_WORK)/rtu_tile_layout.v $(VIEW_RUN) checks/write_netlist.tcl \
 	  > $(EQUIV_WORK)/netlist.log 2>&1 || { echo "equiv-tile: FAIL, see $(EQUIV_WORK)/netlist.log"; exit 1; }
-	@EQUIV_STAGES=$(EQUIV_STAGES) EQUIV_WORK=$(EQUIV_WORK) $(EQUIV_TILE_RUN) $(EQUIV_WORK)/rtu_tile_layout.v $(EQUIV_SOURCES)
+	@EQUIV_STAGES=$(EQUIV_STAGES) EQUIV_WORK=$(EQUIV_WORK) EQUIV_JOB=$(EQUIV_JOB) $(EQUIV_TILE_RUN) $(EQUIV_WORK)/rtu_tile_layout.v $(EQUIV_SOURCES)
 
 # Hold buffers of each routed level by the class of path they pad (a report, for runs/)
 hold-table:

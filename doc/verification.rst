@@ -418,10 +418,10 @@ rounding (``rtu_fp32_add.sv`` 205, ``rtu_fp32_mul.sv`` 164 and 172).
 sign-off runs and patched sources: the four-state check on the final netlists of both
 levels, the scan flush of every chain, flat timing, IR at 1.25 times peak power, the
 tile bench, the mutant proofs on the patched RTL, and the rest of the table at the top
-of this document. The equivalence check of the placed tile is left out: on the routed
-ECO tile the equivalence tool pairs no copy of the tree step's clock gates and gives no
-answer (run 24), and sign-off's ``equiv`` and ``rtl`` prove that tile against the patched
-netlist and RTL. It
+of this document. The equivalence check proves the routed ECO tile equal to the patched
+RTL, from a reset of two cycles and with the tree step's copies of the clock gates taken
+for their gate (``tools/equiv_tile_routed.yaml``); from any start, as for the placed
+tile, the tool pairs no register and gives no answer (run 24). It
 also compares the tile's ``[frozen]`` exceptions with what the ECO removed and added
 (``make eco1-frozen``), and the top's layout with release 1.2's byte for byte
 (``make eco1-top-frozen``), beside sign-off's ``frozen`` check of the top.

@@ -127,14 +127,11 @@ ECO1_CHECK_VARS = CHECKS=$(ECO1_CHECKS) TILE_DEF=$(ECO1_TILE_DIR)/15_eco.def TOP
 	XCHECK_DESIGN=designs/rtu_top_eco1.json XCHECK_TOP_NETLIST=$(ECO1_CHECKS)/netlist/rtu_top.v \
 	XCHECK_TILE_NETLIST=$(ECO1_CHECKS)/netlist/rtu_tile.v TILE_BENCH_OUT=build/tile_eco1 \
 	EQUIV_LAYOUT=$(ECO1_TILE_DIR)/15_eco EQUIV_SOURCES="$(ECO1_TILE_RTL)" EQUIV_STAGES=$(ECO1_TILE_DIR)/synth/stages \
-	EQUIV_WORK=build/equiv_eco1 MUTANT_PROOFS_WORK=build/mutant_proofs_eco1
+	EQUIV_WORK=build/equiv_eco1 EQUIV_JOB=$(EQUIV_ROUTED_JOB) MUTANT_PROOFS_WORK=build/mutant_proofs_eco1
 
 .PHONY: checks-eco1 handoff-eco1
-# equiv-tile is left out: it proves the flow's placed tile, and on the routed ECO tile
-# the equivalence tool pairs no copy of the tree step's clock gates and gives no answer
-# (run 24). Sign-off's equiv and rtl prove the ECO tile against the patched netlist and RTL.
 checks-eco1: eco1-final eco1-frozen eco1-top-frozen eco1-census
-	$(MAKE) -k checks $(ECO1_CHECK_VARS) CHECK_TARGETS="$(filter-out equiv-tile,$(CHECK_TARGETS))"
+	$(MAKE) -k checks $(ECO1_CHECK_VARS)
 
 # The exceptions of the tile's [frozen] table against what the ECO removed and added
 .PHONY: eco1-frozen

@@ -109,10 +109,10 @@ Open and noted:
   top's `[frozen]` table therefore starts from release 1.2's routed top as release 1.2's
   own sign-off run wrote it out, the same layout with its GROUPS in another order (run
   24); `make eco1-top-frozen` compares the top with release 1.2's DEF byte for byte.
-- The own check of the placed tile's equivalence is not run on the routed ECO tile,
-  where the equivalence tool pairs no copy of the tree step's clock gates and gives no
-  answer. Sign-off's `equiv` and `rtl` prove that tile against the patched netlist and
-  RTL; `rtl` rests on random cycles for 48 of its 6,601 compare points.
+- The own equivalence check proves the routed ECO tile equal to the patched RTL only
+  from a reset of two cycles, with the clock gates' copies taken for their gate; from
+  any start it gives no answer (run 24). Sign-off's `rtl` rests on random cycles for 48
+  of its 6,601 compare points.
 - The flush term is coarse by design: it reads only the exponent of the normal operand,
   so a tiny subnormal against an operand above 2^102 can give `E` up to about 2^24 above
   the true error, and where `F` exceeds a step of `B2` the lane takes `2 max(B2, F)` for
