@@ -130,19 +130,10 @@ coverage of lines / branches               99.6 / 98.0%     99.65 / 98.09%   99.
 
 The tile's chains are 543, 553, 552 and 550 flops; all 36 chains of the top flush, with
 its 30 lock-up latches. ``rtu_tile_eco1`` gave SIGNOFF PASS (28 passed) and
-``rtu_top_eco1`` SIGNOFF OPEN, 29 passed and ``frozen`` open:
-
-::
-
-    ERROR frozen 0 of 1 items passed
-     error run: frozen.start is the final layout itself
-
-The top's layout is release 1.2's to the byte (``make eco1-top-frozen``), which the check
-refuses to compare, and it reads no database of the layout tool in use (schema 0.139
-against its 0.129). The row ``rtu_top_eco1:frozen:run`` of ``signoff/pending`` starts
-with ``tool:``; ``cmp`` of the two DEFs stands in, and fails on a copy with one changed
-placement. Under ``--release`` the row does not count, so ``rtu_top_eco1`` cannot give
-SIGNOFF PASS there.
+``rtu_top_eco1`` SIGNOFF OPEN, 29 passed and ``frozen`` open on a ``tool:`` row that
+commit 4dbb126 carried, until cd6f471 gave the top's table another start (below).
+``make eco1-top-frozen`` compares the top's DEF with release 1.2's byte for byte, and
+fails on a copy with one cell moved by one site.
 
 Bench, coverage and mutants
 ---------------------------
@@ -186,45 +177,82 @@ infinity test (top seed 5), trades fields 0xFE and 0xFF, where the product overf
 Own checks
 ----------
 
-``make checks-eco1`` passed every check it runs. The check of the placed tile's
-equivalence (``equiv-tile``) is left out: on the routed ECO tile the equivalence tool
-paired no copy of the tree step's clock gates and gave no answer (exit 2,
-``INCONCLUSIVE``), and sign-off's ``equiv`` and ``rtl`` prove that tile against the
-patched netlist and RTL (48 of 6,601 compare points of ``rtl`` rest on random cycles).
+``make checks-eco1`` passed every check it runs. With the placed tile's job file, the
+equivalence tool paired no copy of the tree step's clock gates on the routed ECO tile and
+gave no answer (exit 2, ``INCONCLUSIVE``), also with the copies allowed, so the release
+commit leaves ``equiv-tile`` out of ``checks-eco1``. From two cycles of reset, with the
+copies taken for their gate (``tools/equiv_tile_routed.yaml``, commit 942497c), it
+proves the routed ECO tile equal to the patched RTL:
 
-Release run
------------
+::
+
+    equiv-tile: pass, build/equiv_eco1/rtu_tile_layout.v equals the RTL of rtu_tile with scan_en at 0
+
+Sign-off's ``rtl`` rests on random cycles for 48 of its 6,601 compare points.
+
+First release run (5f417c8)
+---------------------------
 
 Commit 5f417c8 in a fresh clone, with an empty HOME and an empty build folder, under
 ``env -i``: ``make signoff SIGNOFF_JOBS=12 CHECK_THREADS=8`` ran from 04:45 to 05:57 UTC
-(72 minutes) and ended with make's status 2, carried from the top ECO's sign-off:
+(72 minutes). With ``--release``, ``rtu_tile``, ``rtu_top`` and ``rtu_tile_eco1`` gave
+SIGNOFF PASS (record 20 of 20, 21 of 21, 20 of 20), and ``rtu_top_eco1`` failed
+``frozen`` alone, 29 passed and record 21 of 21:
 
-===================  =================================================================
+::
+
+    ERROR frozen       0 of 1 items passed, 8 s
+            error run: frozen.start is the final layout itself
+
+Sign-off compares the two files before it reads them, and the unchanged top's DEF is
+release 1.2's byte for byte, so the check could not run; it reads no database of the
+layout tool in use either (schema 0.139 against its 0.129). Every own check of
+``make checks-eco1`` passed and ``make handoff-eco1`` wrote 48 files
+(``runs/excerpts/rtu_tile_eco1_signoff.txt``, ``rtu_top_eco1_signoff.txt``,
+``checks_eco1.txt``). The clone's DEFs of release 1.2, the ECO tile's ``15_eco.def`` and
+Liberty views, and the top's copy are byte for byte the working tree's; the GDS files
+differ only in the time stamps of the stream writer. A CI trial of the same commit
+passed in 796 s.
+
+Fix (commit cd6f471): the top's ``[frozen]`` table starts from release 1.2's routed top
+as release 1.2's own sign-off run wrote it out (``build/signoff/rtu_top/layout/final.def``,
+which ``make signoff`` writes before it signs off the ECO top). That file holds the same
+layout as ``build/rtu_top/13_eco.def`` (``flow/same_def.py``), with the GROUPS section in
+another order, so sign-off reads both and compares every kept item and layer: 27 of 27
+items passed on the working tree. The goals ``cells_added`` and ``cells_moved`` of 0
+come back, and the ``tool:`` row that the first run carried goes.
+
+Release run (cd6f471)
+---------------------
+
+**Release 1.3 is commit cd6f471.** In a fresh clone, with an empty HOME and an empty
+build folder, under ``env -i``, ``make signoff SIGNOFF_JOBS=12 CHECK_THREADS=8`` ran from
+06:01 to 07:06 UTC (65 minutes, beside a CI trial) and exited 0:
+
+===================  =========================================================
 configuration        verdict with ``--release``
-===================  =================================================================
+===================  =========================================================
 ``rtu_tile``         SIGNOFF PASS, 27 passed, record 20 of 20
 ``rtu_top``          SIGNOFF PASS, 29 passed, record 21 of 21
-``rtu_tile_eco1``    SIGNOFF PASS, 28 passed, record 20 of 20
-``rtu_top_eco1``     SIGNOFF FAIL, 29 passed, ``frozen`` failed (the ``tool:`` row, which
-                     ``--release`` does not let stand), record 21 of 21
-===================  =================================================================
+``rtu_tile_eco1``    SIGNOFF PASS, 28 passed, ``frozen`` 7 of 7, record 20 of 20
+``rtu_top_eco1``     SIGNOFF PASS, 30 passed, ``frozen`` 27 of 27, record 21 of 21
+===================  =========================================================
 
-Every own check of ``make checks-eco1`` passed, and ``make handoff-eco1`` wrote 48 files
-(``runs/excerpts/rtu_tile_eco1_signoff.txt``, ``rtu_top_eco1_signoff.txt``,
-``checks_eco1.txt``). The clone's DEFs of release 1.2 (both levels), the ECO tile's
-``15_eco.def`` and Liberty views, and the top's copy are byte for byte the working
-tree's; the GDS files differ only in the time stamps that the stream writer puts in.
-The lock check reads N/A in the clone, which carries no locked files; in the working
-checkout it passes at all four configurations. A CI trial of the same commit (clean
-clone, ``env -i``, empty HOME, ``.ci/run``) passed in 796 s beside the release run.
+Every own check of ``make checks-eco1`` passed and ``make handoff-eco1`` wrote 48 files
+(``runs/excerpts/rtu_tile_eco1_signoff.txt``, ``rtu_top_eco1_signoff.txt`` and
+``checks_eco1.txt`` now hold this run's lines). The clone's DEFs of release 1.2, the ECO
+tile's ``15_eco.def`` and Liberty views, and the top's copy are byte for byte the working
+tree's. The lock check reads N/A in the clone, which carries no locked files; in the
+working checkout it passes at all four configurations. CI trials (clean clone, ``env -i``,
+empty HOME, ``.ci/run``) passed at d6dbf6b in 799 s and at 942497c in 775 s.
 
 What failed or went unchecked
 -----------------------------
 
-- ``rtu_top_eco1`` is not signed off with ``--release``: only its ``frozen`` check
-  fails, for the tool reason above, and ``make eco1-top-frozen`` stands in.
-- The own equivalence check of the placed tile was not run on the routed ECO tile
-  (no answer from the tool, also with copies of clock gates allowed).
+- The own equivalence check of the routed ECO tile holds from a two-cycle reset with
+  the clock gates' copies taken for their gate; from any start it gave no answer, also
+  with the copies allowed. It was added after the release run (commit 942497c) and
+  passed in the working tree.
 - Three mutant survivors are argued, not proved (above).
 - Unchanged from release 1.2: the memories have typical views only, scan capture and
   ATPG, dynamic IR drop and electromigration are not checked, and sign-off's DRC judges

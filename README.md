@@ -27,17 +27,18 @@ layout is release 1.2's to the byte; it takes the new tile's GDS and views. The
 released RTL, model, bench and flow are unchanged, and `make` still rebuilds release 1.2
 with the same DEFs. The record of the work is `runs/24-release-1.3.rst`.
 
-The first release run of 1.3, of commit 5f417c8 in a fresh clone, rebuilt release 1.2,
-applied the ECO and ran `make signoff` in 72 minutes (run 24). With `--release`,
-`rtu_tile`, `rtu_top` and `rtu_tile_eco1` gave **SIGNOFF PASS**, each record check within
-2%, every own check on the ECO design passed and `make handoff-eco1` wrote 48 files.
-`rtu_top_eco1` passed 29 checks and failed only `frozen`, which refuses a start layout
-equal to the final one byte for byte, as the unchanged top is. The top's `[frozen]`
-table now starts from release 1.2's routed top as its sign-off wrote it out; the release
-run of that change is recorded in run 24.
+**Release 1.3 is commit cd6f471.** In a fresh clone of it, with an empty HOME and an
+empty build folder, `make signoff` rebuilt release 1.2, applied the ECO, gave
+**SIGNOFF PASS** with `--release` for `rtu_tile`, `rtu_top`, `rtu_tile_eco1` and
+`rtu_top_eco1` (every record check within 2%, `frozen` passing at both ECO levels),
+passed every own check on the ECO design and wrote its hand-off views, in 65 minutes
+(run 24). A first release run, of 5f417c8, failed `rtu_top_eco1` on `frozen` alone,
+because sign-off refuses a start file equal to the final one byte for byte; the top's
+table now starts from release 1.2's routed top as its own sign-off wrote it out. The
+own equivalence proof of the routed ECO tile came after the release (commit 942497c).
 
-Targets of release 1.3 (release 1.2's figures from run 23, release 1.3's from run 24, the
-release run of 5f417c8 and the working tree giving the same layouts):
+Targets of release 1.3 (release 1.2's figures from run 23, release 1.3's from run 24, whose
+release run and working tree gave the same layouts):
 
 | figure | release 1.2 | release 1.3 | target | met | source |
 |---|---|---|---|---|---|
