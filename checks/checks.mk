@@ -6,6 +6,9 @@ CHECKS = build/checks
 CHECK_KIT_LEFS = $(shell tclsh <<<'source flow/kit.tcl; puts [concat $$kit_cell_lefs [list $$kit_ram_lef]]')
 TILE_LEF = build/rtu_tile/views/rtu_tile.lef
 SUPPLY_VOLTS = 0.7
+# The grade whose layouts the checks read (checks/grade.tcl); empty for the release
+CHECK_GRADE ?=
+export CHECK_GRADE
 
 # The layout of each level is the one its sign-off configuration names.
 signoff_file = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"].get(sys.argv[2], ""))' signoff/$(1).toml $(2))
@@ -130,6 +133,8 @@ check-scan: $(NETLISTS) $(CHECKS)/cells/asap7_cells.v
 IR_SCALE ?= 1.25
 IR_LIMIT_PCT = 3.0
 IR_OUT ?= $(CHECKS)/ir
+# The top's configuration, whose [power] sources are the bumps
+IR_TOP_CONFIG ?= signoff/rtu_top.toml
 TOP_LAYOUT = $(TOP_DEF:.def=.odb)
 TILE_INSTANCE_POWER = $(TILE_SIGNOFF)/power/instances.tsv
 TOP_INSTANCE_POWER = $(TOP_SIGNOFF)/power/instances.tsv
@@ -141,7 +146,7 @@ check-ir:
 	@$(SAME_DEF) $(TILE_SIGNOFF)/layout/final.def $(TILE_DEF) || { echo "ir: FAIL, sign-off of the tile did not run on $(TILE_DEF)"; exit 1; }
 	@$(SAME_DEF) $(TOP_SIGNOFF)/layout/final.def $(TOP_DEF) || { echo "ir: FAIL, sign-off of the top did not run on $(TOP_DEF)"; exit 1; }
 	@rm -rf $(IR_OUT) && mkdir -p $(IR_OUT)/top $(IR_OUT)/top_maps $(IR_OUT)/feed $(IR_OUT)/tile
-	@python3 checks/ir_inputs.py signoff/rtu_top.toml $(TOP_INSTANCE_POWER) $(TILE_INSTANCE_POWER) $(IR_OUT)/inputs \
+	@python3 checks/ir_inputs.py $(IR_TOP_CONFIG) $(TOP_INSTANCE_POWER) $(TILE_INSTANCE_POWER) $(IR_OUT)/inputs \
 	  > $(IR_OUT)/inputs.log || { cat $(IR_OUT)/inputs.log; exit 1; }
 	@LAYOUT=$(TOP_LAYOUT) INPUTS=$(IR_OUT)/inputs SCALES="$(IR_SCALE) 1" OUT=$(IR_OUT)/top CHECK_THREADS=$(CHECK_THREADS) \
 	  $(IR_RUN) checks/top_ir.tcl > $(IR_OUT)/top/run.log 2>&1 || $(call ir_step_failed,top ir,$(IR_OUT)/top/run.log)

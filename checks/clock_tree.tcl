@@ -1,6 +1,7 @@
 # Clock insertion delay and skew of a routed level at the slow corner
 
 source flow/kit.tcl
+source checks/grade.tcl
 set level $::env(LEVEL)
 set out $::env(OUT)
 set_thread_count $::env(CHECK_THREADS)
@@ -26,7 +27,7 @@ if {[$clock_net getWire] eq "NULL"} {
   exit 1
 }
 
-read_sdc constraints/$level.func.sdc
+read_sdc constraints/$level$check_grade.func.sdc
 source $kit_rc_script
 if {[file exists $::env(SPEF)]} {
   read_spef $::env(SPEF)

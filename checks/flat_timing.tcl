@@ -1,6 +1,7 @@
 # Flat timing of the top with every tile linked in, one corner a session
 
 source flow/kit.tcl
+source checks/grade.tcl
 set corner $::env(CORNER)
 set tile_out $::env(TILE_SIGNOFF)
 set top_out $::env(TOP_SIGNOFF)
@@ -28,7 +29,7 @@ link_design rtu_top
 
 # Port budgets count from the registers' mean clock arrival once the tree is built.
 set ::clock_tree_built 1
-read_sdc constraints/rtu_top.func.sdc
+read_sdc constraints/rtu_top$check_grade.func.sdc
 set_propagated_clock [all_clocks]
 # The same on-chip variation as sign-off
 set_timing_derate -early 0.95

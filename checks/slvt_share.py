@@ -7,6 +7,19 @@ import netlist
 LIMIT = 0.28
 
 
+def by_unit(level):
+    """SLVT cells by unit (the first level of an instance's name), for the units that hold
+    any; cells that the layout tool named itself (repair, tree, ties) count as '(flow)'."""
+    counts = {}
+    for master, name, _ in level.instances:
+        if not netlist.kit_cell(master) or netlist.PHYSICAL.match(master):
+            continue
+        unit = name.split(".")[0] if "." in name else "(flow)"
+        slvt, count = counts.get(unit, (0, 0))
+        counts[unit] = (slvt + master.endswith("_SL"), count + 1)
+    return [(unit, slvt, count) for unit, (slvt, count) in sorted(counts.items()) if slvt]
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: slvt_share.py TILE.v TOP.v")
@@ -30,6 +43,9 @@ def main():
 
     failed = [name for name, slvt, count in shares if slvt > LIMIT * count]
     figures = ", ".join(f"{name} {100 * slvt / count:.1f}% ({slvt:,} of {count:,})" for name, slvt, count in shares)
+    for level in (tile, top):
+        for unit, slvt, count in by_unit(level):
+            print(f"  {level.name:10s} {unit:28s} {slvt:6,} of {count:7,} SLVT ({100 * slvt / count:.1f}%)")
     print(f"slvt: {'FAIL' if failed else 'pass'}, {figures}, limit {100 * LIMIT:.0f}%")
     sys.exit(1 if failed else 0)
 

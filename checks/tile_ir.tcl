@@ -1,7 +1,8 @@
 # Static IR drop of the tile fed at the top's vias, one solve for each tile position and net
 
 source flow/kit.tcl
-source flow/rtu_tile.cfg.tcl
+source checks/grade.tcl
+source flow/rtu_tile$check_grade.cfg.tcl
 set_thread_count $::env(CHECK_THREADS)
 read_lef $kit_tech_lef
 foreach lef $kit_cell_lefs {

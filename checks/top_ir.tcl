@@ -1,7 +1,8 @@
 # Static IR drop of the routed top, fed at the bumps, at each power scale asked for
 
 source flow/kit.tcl
-source flow/rtu_top.cfg.tcl
+source checks/grade.tcl
+source flow/rtu_top$check_grade.cfg.tcl
 set_thread_count $::env(CHECK_THREADS)
 
 foreach lib [concat $kit_libs(typical) [macro_libs typical]] {

@@ -1,6 +1,7 @@
 # Verilog netlist of a placed or routed DEF
 
 source flow/kit.tcl
+source checks/grade.tcl
 read_lef $kit_tech_lef
 foreach lef [concat $kit_cell_lefs [list $kit_ram_lef] $::env(VIEWS)] {
   read_lef $lef

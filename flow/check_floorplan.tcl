@@ -6,8 +6,9 @@ read_lef $kit_tech_lef
 foreach lef [concat $kit_cell_lefs [list $kit_ram_lef]] {
   read_lef $lef
 }
-if {$::env(LEVEL) eq "rtu_top"} {
-  read_lef build/rtu_tile/views/rtu_tile.lef
+# The top reads its tiles' abstract, the first of its macro views.
+if {$design eq "rtu_top"} {
+  read_lef [lindex $macro_lefs 0]
 }
 read_def $::env(DEF)
 
@@ -129,7 +130,7 @@ proc pin_layer {bterm} {
   set boxes [[lindex [$bterm getBPins] 0] getBoxes]
   [[lindex $boxes 0] getTechLayer] getName
 }
-if {$::env(LEVEL) eq "rtu_tile"} {
+if {$design eq "rtu_tile"} {
   set previous ""
   set west_of_outputs 0
   set east_of_inputs 1e9
@@ -331,7 +332,7 @@ foreach inst [$block getInsts] {
 
 # Routing layers in the settings and on the pins
 set top_signal [lindex [split $signal_layers -] 1]
-set wanted_top [expr {$::env(LEVEL) eq "rtu_tile" ? "M6" : "M7"}]
+set wanted_top [expr {$design eq "rtu_tile" ? "M6" : "M7"}]
 if {$top_signal ne $wanted_top} {
   fail layers "signals are set to end on $top_signal, not $wanted_top"
 }

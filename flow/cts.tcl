@@ -55,10 +55,41 @@ if {[info exists tree_gate_delay] && [info exists tree_gate_copies]} {
   }
 }
 
+# Registers that capture a port through a long cone and stand early in the tree: a delay
+# cell ahead of each leaf buffer that clocks them moves that leaf's registers later
+# (tree_leaf_delay: the cell, how many in series, and the registers by pattern).
+if {[info exists tree_leaf_delay]} {
+  lassign $tree_leaf_delay delay_cell delay_count delay_patterns
+  set leaves {}
+  foreach pattern $delay_patterns {
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]]} continue
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+      foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match clkbuf_leaf* [[$iterm getInst] getName]]} {
+          dict set leaves [[$iterm getInst] getName] 1
+        }
+      }
+    }
+  }
+  foreach leaf [dict keys $leaves] {
+    set inst [$block findInst $leaf]
+    lassign [$inst getLocation] x y
+    for {set stage 0} {$stage < $delay_count} {incr stage} {
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $leaf/A] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkdelay_leaf -net_name clkdelay_leaf
+    }
+  }
+  puts "tree: $delay_count x $delay_cell before [dict size $leaves] leaf buffers of $delay_patterns"
+}
+
 # The port budgets follow the tree.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+constraints_for_wires
 
 set reports [file dirname $stage_out]/reports
 file mkdir $reports
@@ -66,6 +97,11 @@ report_clock_skew > $reports/cts_skew_before.rpt
 report_checks -path_delay min -scenes fast -group_path_count 400 -endpoint_path_count 1 -format end > $reports/cts_hold_before.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# A grade's Vt plan, ahead of the repair (flow/vt_plan.tcl)
+if {[info exists vt_plan_stages] && "cts" in $vt_plan_stages} {
+  source flow/vt_plan.tcl
+}
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $tree_setup_margin

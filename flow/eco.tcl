@@ -201,7 +201,12 @@ if {[info exists ::env(ECO_FROZEN)]} {
 }
 
 # Constraints that only the repair holds, in functional mode
+if {[info exists constraints_after_parasitics] && $constraints_after_parasitics} {
+  extract_parasitics -ext_model_file $kit_rc_rules {*}$layout_extract_options
+  constraints_for_wires
+}
 if {[info exists sdc_eco_extra]} {
+  set eco_extra_read 1
   set_mode func
   read_sdc -mode func $sdc_eco_extra
   puts "eco: functional mode also holds $sdc_eco_extra"
@@ -342,6 +347,7 @@ for {set round 1} {$round <= 2 && [llength $failing] > 0} {incr round} {
   check_wiring
 
   extract_parasitics -ext_model_file $kit_rc_rules {*}$layout_extract_options
+  constraints_for_wires
   set slacks_after [scene_slacks]
   set misses_after [limit_misses]
   set failing [failures $slacks_after $misses_after]

@@ -20,6 +20,10 @@ set side [expr {sqrt($grown_area / $target_utilization)}]
 # Whole rows, and a width of whole sites that is a multiple of the row height
 set row_height 0.27
 set side [expr {ceil($side / 0.54) * 0.54}]
+# A grade of a released tile keeps the release's core, so that its abstract is the same.
+if {[info exists core_side]} {
+  set side $core_side
+}
 lassign $core_margin bottom top left right
 set die_width [expr {$side + $left + $right}]
 set die_height [expr {$side + $bottom + $top}]

@@ -50,9 +50,10 @@ build/$(1)/synth/synth.v: build/$(1)/stamps/synth
 endef
 
 # Layout stage: $(call stage,LEVEL,STAGE,SCRIPT,INPUT[,MORE_SCRIPTS])
+# LAYOUT_VIEWS_LEVEL and STAGE_DEPS_LEVEL add the views and settings that a level reads.
 define stage
 build/$(1)/stamps/$(2): $(4) FORCE
-	@$$(STAMP) $$@ $(4) flow/$(3).tcl $(5) flow/$(1).cfg.tcl $$(FLOW_COMMON) $$(wildcard constraints/$(1).*.sdc) $$(SIGNOFF_SDC) $$(LAYOUT_VIEWS_$(1))
+	@$$(STAMP) $$@ $(4) flow/$(3).tcl $(5) flow/$(1).cfg.tcl $$(FLOW_COMMON) $$(wildcard constraints/$(1).*.sdc) $$(SIGNOFF_SDC) $$(LAYOUT_VIEWS_$(1)) $$(STAGE_DEPS_$(1))
 
 build/$(1)/$(2).odb: build/$(1)/stamps/$(2)
 	LEVEL=$(1) STAGE_IN=$(4) STAGE_OUT=build/$(1)/$(2) \
@@ -204,6 +205,8 @@ HANDOFF_TILE = $(TILE_DIR)/13_eco
 HANDOFF_TILE_GDS = $(TILE_DIR)/rtu_tile.gds
 HANDOFF_TILE_VIEWS = $(TILE_VIEWS)
 HANDOFF_CHECKS = build/checks
+HANDOFF_TOP_SDC = constraints/rtu_top.func.sdc constraints/rtu_top.shift.sdc
+HANDOFF_TILE_SDC = constraints/rtu_tile.func.sdc constraints/rtu_tile.shift.sdc
 
 .PHONY: handoff
 handoff: top-final tile-final
@@ -220,7 +223,7 @@ handoff: top-final tile-final
 	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
 	    || { echo "handoff: FAIL, see $(HANDOFF_DIR)/views_$$corner.log"; exit 1; }; \
 	done
-	cp $(HANDOFF_TOP_GDS) constraints/rtu_top.func.sdc constraints/rtu_top.shift.sdc $(HANDOFF_DIR)/
+	cp $(HANDOFF_TOP_GDS) $(HANDOFF_TOP_SDC) $(HANDOFF_DIR)/
 	cp $(HANDOFF_TOP).odb $(HANDOFF_DIR)/rtu_top.odb && cp $(HANDOFF_TOP).def $(HANDOFF_DIR)/rtu_top.def
 	cp $(HANDOFF_TILE_GDS) $(HANDOFF_TILE_VIEWS) $(HANDOFF_DIR)/rtu_tile/
 	cp $(HANDOFF_TILE).odb $(HANDOFF_DIR)/rtu_tile/rtu_tile.odb && cp $(HANDOFF_TILE).def $(HANDOFF_DIR)/rtu_tile/rtu_tile.def
@@ -231,7 +234,7 @@ handoff: top-final tile-final
 	cp $(HANDOFF_TILE_SIGNOFF)/parasitics/$(HANDOFF_SPEF_slow).spef $(HANDOFF_DIR)/rtu_tile/rtu_tile_slow.spef
 	cp $(HANDOFF_TILE_SIGNOFF)/parasitics/$(HANDOFF_SPEF_typical).spef $(HANDOFF_DIR)/rtu_tile/rtu_tile_typical.spef
 	cp $(HANDOFF_TILE_SIGNOFF)/parasitics/$(HANDOFF_SPEF_fast).spef $(HANDOFF_DIR)/rtu_tile/rtu_tile_fast.spef
-	cp constraints/rtu_tile.func.sdc constraints/rtu_tile.shift.sdc $(HANDOFF_DIR)/rtu_tile/
+	cp $(HANDOFF_TILE_SDC) $(HANDOFF_DIR)/rtu_tile/
 	@test -f $(HANDOFF_CHECKS)/scan/rtu_top_chains.txt || { echo "handoff: FAIL, no scan chain table (make check-scan)"; exit 1; }
 	mkdir -p $(HANDOFF_DIR)/scan && cp $(HANDOFF_CHECKS)/scan/rtu_top_chains.txt $(HANDOFF_CHECKS)/scan/rtu_tile_chains.txt $(HANDOFF_DIR)/scan/
 	@# The BIST runs of sign-off's gate-level simulation on the final netlist

@@ -12,8 +12,14 @@ file mkdir $reports
 
 global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
+constraints_for_wires
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# A grade's Vt plan, ahead of the repair (flow/vt_plan.tcl)
+if {[info exists vt_plan_stages] && "groute" in $vt_plan_stages} {
+  source flow/vt_plan.tcl
+}
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
@@ -26,6 +32,7 @@ check_placement
 global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+constraints_for_wires
 report_clock_skew > $reports/groute_skew.rpt
 foreach scene [get_scenes] {
   set name [$scene name]

@@ -64,6 +64,20 @@ proc read_constraints {} {
   }
 }
 read_constraints
+# The port budgets count from the register nearest the mean clock arrival, chosen when the
+# constraints are read. A level that sets constraints_after_parasitics reads them again
+# once a stage has its wires, as sign-off reads them with its parasitics; at the release's
+# levels the choice made on the stage's input stands.
+proc constraints_for_wires {} {
+  if {[info exists ::constraints_after_parasitics] && $::constraints_after_parasitics
+      && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    read_constraints
+    if {[info exists ::sdc_eco_extra] && [info exists ::eco_extra_read]} {
+      set_mode func
+      read_sdc -mode func $::sdc_eco_extra
+    }
+  }
+}
 # Further modes are timed at the fast corner alone, for hold.
 if {[info exists stage_modes]} {
   foreach mode [lrange $stage_modes 1 end] {

@@ -22,6 +22,7 @@ check_wiring
 save_stage
 
 extract_parasitics -ext_model_file $kit_rc_rules {*}$layout_extract_options
+constraints_for_wires
 report_clock_skew > $reports/route_skew.rpt
 foreach scene [get_scenes] {
   set name [$scene name]
