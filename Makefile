@@ -8,6 +8,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include checks/checks.mk
 include flow/eco1.mk
+include flow/grade.mk
 
 SIGNOFF_JOBS ?= 8
 
@@ -20,9 +21,11 @@ help:
 	@echo "make flow-tile   the tile through placement; tile-route, tile-eco, tile-final after it"
 	@echo "make flow-top    the top through placement; top-route, top-eco, top-final after it"
 	@echo "make checks      the project's own checks beside sign-off (make -k)"
-	@echo "make signoff     every level from a clean checkout, release 1.2 and its ECO (release 1.3),"
-	@echo "                 sign-off of both, own checks and hand-off views of the ECO design"
+	@echo "make signoff     every level from a clean checkout: release 1.2, its ECO (release 1.3) and"
+	@echo "                 the 1.2 GHz grade (release 1.4), sign-off of all six, own checks and"
+	@echo "                 hand-off views of the ECO design and of the grade"
 	@echo "make eco1-final  the ECO of release 1.3 on the routed tile, and the top with it (flow/eco1.mk)"
+	@echo "make grade-final both levels of the 1.2 GHz grade to GDS (flow/grade.mk)"
 	@echo "make handoff     views for integration from the signed-off top (build/handoff)"
 	@echo "make doc-images  the layout pictures of the documents"
 
@@ -51,16 +54,28 @@ ci: model-test
 	$(MAKE) equiv-tile
 	$(MAKE) tile-bench
 	$(MAKE) early
-	@echo "ci: 8 passed, 0 failed"
+	$(MAKE) grade-early
+	@echo "ci: 9 passed, 0 failed"
 
-# Every level of release 1.2 to GDS and its ECO (release 1.3), then sign-off of the tile
-# and the top of each, then the own checks and the hand-off views of the ECO design
-# A release run: nothing may be open, and the figures must match runs/signoff.csv.
+# Every level of release 1.2 to GDS, its ECO (release 1.3) and the 1.2 GHz grade (release
+# 1.4), then sign-off of the tile and the top of each, then the own checks and the
+# hand-off views of the ECO design and of the grade. A release run: nothing may be open,
+# and the figures must match runs/signoff.csv. SIGNOFF_PARALLEL sign-off runs go side by
+# side, each on SIGNOFF_JOBS threads; the top of release 1.3 starts from what sign-off of
+# release 1.2's top wrote out, so it follows that run.
 SIGNOFF_BARS ?= --release
-signoff: tile-final top-final eco1-final
-	signoff run signoff/rtu_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out build/signoff/rtu_tile
-	signoff run signoff/rtu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out build/signoff/rtu_top
-	signoff run signoff/rtu_tile_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out build/signoff/rtu_tile_eco1
-	signoff run signoff/rtu_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out build/signoff/rtu_top_eco1
+SIGNOFF_PARALLEL ?= 1
+SIGNOFF_CONFIGS = rtu_tile rtu_top rtu_tile_eco1 rtu_top_eco1 rtu_tile_1200 rtu_top_1200
+.PHONY: signoff signoff-runs $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+signoff: tile-final top-final eco1-final grade-final
+	$(MAKE) -j $(SIGNOFF_PARALLEL) signoff-runs
 	$(MAKE) -k checks-eco1
 	$(MAKE) handoff-eco1
+	$(MAKE) -k checks-grade
+	$(MAKE) handoff-grade
+
+signoff-runs: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+signoff-rtu_top_eco1: signoff-rtu_top
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out build/signoff/$* > build/signoff_$*.log 2>&1; \
+	status=$$?; tail -n 3 build/signoff_$*.log; exit $$status
