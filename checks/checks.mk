@@ -51,8 +51,10 @@ $(CHECKS)/cells/asap7_cells.v: checks/cell_models.py
 	@python3 checks/cell_models.py $@
 
 # Vt share and cell count
+# A grade's Vt plan reports, which name the unit behind each SLVT cell of the flat top
+SLVT_PLAN_REPORTS ?=
 check-slvt: $(NETLISTS)
-	@python3 checks/slvt_share.py $(NETLISTS)
+	@python3 checks/slvt_share.py $(NETLISTS) $(SLVT_PLAN_REPORTS)
 
 check-cell-count: $(NETLISTS)
 	@python3 checks/cell_count.py $(NETLISTS)

@@ -85,6 +85,108 @@ if {[info exists tree_leaf_delay]} {
   puts "tree: $delay_count x $delay_cell before [dict size $leaves] leaf buffers of $delay_patterns"
 }
 
+# The tree's strongest buffers draw the largest currents of the level from their row's
+# M1 and M2 rails, which the supply straps above feed only where they cross. A buffer
+# midway between two straps of its VDD rail sees the most rail resistance; one midway
+# between a VDD and a VSS strap sees less on both (tree_buffer_straps: the buffers' names
+# and masters by pattern, and the strap layer). Each such buffer moves to the nearest such midpoint in
+# its row and is locked there while the rest is legalised.
+if {[info exists tree_buffer_straps]} {
+  lassign $tree_buffer_straps strap_names strap_masters strap_layer
+  set straps {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $strap_layer} continue
+        if {[$box getDY] <= [$box getDX]} continue
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax] $net_name]
+      }
+    }
+  }
+  set straps [lsort -integer -index 0 $straps]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_x [lindex [[lindex [$block getRows] 0] getOrigin] 0]
+  # Cells that the legaliser may not move: taps, macros and the buffers already moved
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      set box [$inst getBBox]
+      lappend held [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  proc strap_spot_free {left bottom right top rows held} {
+    set in_row 0
+    foreach row $rows {
+      lassign $row x0 y0 x1 y1
+      if {$y0 == $bottom && $y1 == $top && $x0 <= $left && $x1 >= $right} {
+        set in_row 1
+        break
+      }
+    }
+    if {!$in_row} {
+      return 0
+    }
+    foreach box $held {
+      lassign $box x0 y0 x1 y1
+      if {$x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom} {
+        return 0
+      }
+    }
+    return 1
+  }
+  set moved {}
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {![string match $strap_names [$inst getName]]} continue
+    set master [$inst getMaster]
+    if {![string match $strap_masters [$master getName]]} continue
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    # Midpoints between neighbouring straps of opposite nets that span the buffer's row,
+    # nearest first; the first where the buffer fits a row and meets no held cell
+    set middles {}
+    set previous ""
+    foreach strap $straps {
+      lassign $strap x low high net
+      if {$y < $low || $y > $high} continue
+      if {$previous ne "" && [lindex $previous 1] ne $net} {
+        set middle [expr {([lindex $previous 0] + $x) / 2}]
+        lappend middles [list [expr {abs($middle - $centre)}] $middle]
+      }
+      set previous [list $x $net]
+    }
+    set spot ""
+    foreach candidate [lrange [lsort -integer -index 0 $middles] 0 3] {
+      set left [expr {[lindex $candidate 1] - [$master getWidth] / 2}]
+      set left [expr {$row_x + round(double($left - $row_x) / $site_width) * $site_width}]
+      set right [expr {$left + [$master getWidth]}]
+      if {[strap_spot_free $left [$box yMin] $right [$box yMax] $rows $held]} {
+        set spot $left
+        break
+      }
+    }
+    if {$spot eq ""} {
+      incr kept
+      continue
+    }
+    puts [format "tree: %s from x %.3f to %.3f" [$inst getName] [expr {[$box xMin] / double($dbu)}] [expr {$spot / double($dbu)}]]
+    $inst setLocation $spot [$box yMin]
+    $inst setPlacementStatus LOCKED
+    lappend held [list $spot [$box yMin] [expr {$spot + [$master getWidth]}] [$box yMax]]
+    lappend moved $inst
+  }
+  # They stay locked: the legaliser moved a freed buffer up to 2.4 um on its next call,
+  # back under a strap of one net (run 26).
+  detailed_placement
+  puts "tree: [llength $moved] buffers $strap_names of $strap_masters moved midway between $strap_layer straps of VDD and VSS, $kept without room there"
+}
+
 # The port budgets follow the tree.
 set ::clock_tree_built 1
 read_constraints

@@ -136,9 +136,10 @@ GRADE_CHECK_VARS = CHECKS=$(GRADE_CHECKS) CHECK_GRADE=1200 TILE_DEF=$(GRADE_TILE
 	XCHECK_DESIGN=designs/rtu_top_1200.json XCHECK_TOP_NETLIST=$(GRADE_CHECKS)/netlist/rtu_top.v \
 	XCHECK_TILE_NETLIST=$(GRADE_CHECKS)/netlist/rtu_tile.v TILE_BENCH_OUT=build/tile_1200 \
 	EQUIV_LAYOUT=$(GRADE_TILE_DIR)/13_eco EQUIV_SOURCES="$(GRADE_TILE_RTL)" EQUIV_STAGES=$(GRADE_TILE_DIR)/synth/stages \
-	EQUIV_WORK=build/equiv_1200 EQUIV_JOB=$(EQUIV_ROUTED_JOB) MUTANT_PROOFS_WORK=build/mutant_proofs_1200
+	EQUIV_WORK=build/equiv_1200 EQUIV_JOB=$(EQUIV_ROUTED_JOB) MUTANT_PROOFS_WORK=build/mutant_proofs_1200 \
+	SLVT_PLAN_REPORTS="$(GRADE_TOP_DIR)/reports/vt_plan_10_cts.txt $(GRADE_TOP_DIR)/reports/vt_plan_11_groute.txt"
 
-.PHONY: checks-grade handoff-grade grade-early grade-images grade-census
+.PHONY: checks-grade handoff-grade grade-early grade-images grade-census grade-leakage
 checks-grade: grade-final
 	$(MAKE) -k checks $(GRADE_CHECK_VARS)
 
@@ -185,3 +186,14 @@ grade-images: $(GRADE_TILE_DIR)/13_eco.odb $(GRADE_TOP_DIR)/13_eco.odb
 	  $(VIEW_RUN) flow/picture.tcl > $(GRADE_TOP_DIR)/doc_images.log 2>&1
 	convert $(GRADE_TILE_DIR)/doc_routed.png -colors 32 doc/images/rtu_tile_1200_routed.png
 	convert $(GRADE_TOP_DIR)/doc_routed.png -colors 32 doc/images/rtu_top_1200_routed.png
+
+# Leakage that each grade level's SLVT cells cost, at the typical corner (sign-off's power
+# corner) and the slow one (flow/slvt_leakage.tcl)
+grade-leakage: $(GRADE_TILE_DIR)/13_eco.odb $(GRADE_TOP_DIR)/13_eco.odb
+	@for level in rtu_tile_1200 rtu_top_1200; do for corner in typical slow; do \
+	  mkdir -p build/$$level/leakage; \
+	  LEVEL=$$level STAGE_IN=build/$$level/13_eco.odb STAGE_OUT=build/$$level/leakage/$$corner LEAKAGE_CORNER=$$corner \
+	    LEAKAGE_OUT=build/$$level/leakage/$$corner.tsv $(PNR_RUN) flow/slvt_leakage.tcl > build/$$level/leakage/$$corner.log 2>&1 \
+	    || { tail -5 build/$$level/leakage/$$corner.log; exit 1; }; \
+	  grep "^slvt leakage" build/$$level/leakage/$$corner.log | sed "s/^/$$level: /"; \
+	done; done

@@ -52,3 +52,11 @@ set tree_leaf_delay {BUFx2_ASAP7_75t_R 1 {u_merge.buffer_write* u_merge.buffer_c
 # the flow's repair had aimed at 10 and read 10.1 (run 26); four more put every stage's
 # repair above the grade's target of +10 ps.
 set hold_margin 14
+
+# Supply: sign-off read the grade's top at 2.12% of static drop on VDD (limit 2.0%), with
+# the worst at a BUFx16f leaf buffer of the tree at the south-west corner of u_bank_2,
+# midway between two VDD straps of M7 and under a VSS strap (run 26). The tree's x12 and
+# x16 leaf buffers, which drive the registers and draw the most current, now stand
+# midway between a VDD and a VSS strap. Moving the trunk's buffers too cost the gating
+# check of bt_ready 8 ps (run 26).
+set tree_buffer_straps {clkbuf_leaf* BUFx1[26]f_ASAP7_75t_* M7}
