@@ -89,10 +89,11 @@ if {[info exists tree_leaf_delay]} {
 # M1 and M2 rails, which the supply straps above feed only where they cross. A buffer
 # midway between two straps of its VDD rail sees the most rail resistance; one midway
 # between a VDD and a VSS strap sees less on both (tree_buffer_straps: the buffers' names
-# and masters by pattern, and the strap layer). Each such buffer moves to the nearest such midpoint in
-# its row and is locked there while the rest is legalised.
+# and masters by pattern, the strap layer, and locked or free). Each such buffer moves to
+# the nearest such midpoint in its row (locked: the nearest where it fits among held
+# cells) and is held there while the rest is legalised; locked, it stays held.
 if {[info exists tree_buffer_straps]} {
-  lassign $tree_buffer_straps strap_names strap_masters strap_layer
+  lassign $tree_buffer_straps strap_names strap_masters strap_layer strap_hold
   set straps {}
   foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
@@ -166,7 +167,7 @@ if {[info exists tree_buffer_straps]} {
       set left [expr {[lindex $candidate 1] - [$master getWidth] / 2}]
       set left [expr {$row_x + round(double($left - $row_x) / $site_width) * $site_width}]
       set right [expr {$left + [$master getWidth]}]
-      if {[strap_spot_free $left [$box yMin] $right [$box yMax] $rows $held]} {
+      if {$strap_hold ne "locked" || [strap_spot_free $left [$box yMin] $right [$box yMax] $rows $held]} {
         set spot $left
         break
       }
@@ -181,9 +182,14 @@ if {[info exists tree_buffer_straps]} {
     lappend held [list $spot [$box yMin] [expr {$spot + [$master getWidth]}] [$box yMax]]
     lappend moved $inst
   }
-  # They stay locked: the legaliser moved a freed buffer up to 2.4 um on its next call,
-  # back under a strap of one net (run 26).
+  # Locked, they stay there: the legaliser moves a freed buffer up to 2.4 um on its next
+  # call, some back under a strap of one net (run 26). Free, they only start there.
   detailed_placement
+  if {$strap_hold ne "locked"} {
+    foreach inst $moved {
+      $inst setPlacementStatus PLACED
+    }
+  }
   puts "tree: [llength $moved] buffers $strap_names of $strap_masters moved midway between $strap_layer straps of VDD and VSS, $kept without room there"
 }
 

@@ -56,7 +56,8 @@ set hold_margin 14
 # Supply: sign-off read the grade's top at 2.12% of static drop on VDD (limit 2.0%), with
 # the worst at a BUFx16f leaf buffer of the tree at the south-west corner of u_bank_2,
 # midway between two VDD straps of M7 and under a VSS strap (run 26). The tree's x12 and
-# x16 leaf buffers, which drive the registers and draw the most current, now stand
-# midway between a VDD and a VSS strap. Moving the trunk's buffers too cost the gating
-# check of bt_ready 8 ps (run 26).
-set tree_buffer_straps {clkbuf_leaf* BUFx1[26]f_ASAP7_75t_* M7}
+# x16 buffers start the legalisation midway between a VDD and a VSS strap, and then move
+# with the rest: sign-off read 1.96%. Held there for good, the leaf buffers alone gave
+# 2.18% (a broadcast root took the spot) and the whole tree cost bt_ready's gating
+# check 8 ps (run 26).
+set tree_buffer_straps {clkbuf* BUFx1[26]f_ASAP7_75t_* M7 free}
