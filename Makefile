@@ -75,7 +75,11 @@ signoff: tile-final top-final eco1-final grade-final
 	$(MAKE) handoff-grade
 
 signoff-runs: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
-signoff-rtu_top_eco1: signoff-rtu_top
+# A top's sign-off reads its tile's own run (levels) when it starts, so each top follows
+# its tile; the top of release 1.3 also starts from what release 1.2's top run wrote out.
+signoff-rtu_top: signoff-rtu_tile
+signoff-rtu_top_eco1: signoff-rtu_top signoff-rtu_tile_eco1
+signoff-rtu_top_1200: signoff-rtu_tile_1200
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out build/signoff/$* > build/signoff_$*.log 2>&1; \
 	status=$$?; tail -n 3 build/signoff_$*.log; exit $$status

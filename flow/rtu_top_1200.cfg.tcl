@@ -61,3 +61,11 @@ set hold_margin 14
 # 2.18% (a broadcast root took the spot) and the whole tree cost bt_ready's gating
 # check 8 ps (run 26).
 set tree_buffer_straps {clkbuf* BUFx1[26]f_ASAP7_75t_* M7 free}
+
+# Grid: with the tiles' own power counted (169.2 mW, release 1.3: 151.7), sign-off read
+# the top's static drop at 2.003% on VDD against the 2.0% share, in the rows along the
+# banks' edges at the operand gap (run 26). The spine's M7 straps stand twice as dense,
+# 5.4 um a net, so that no cell is more than 2.7 um of rail from a strap of either net;
+# they take 20% of M7 where they took 10%. The banks' M5 straps still fall between
+# them, and the outline, pins and bump map are the release's.
+set m7_strap {width 0.544 pitch 5.4 offset 2.7}
