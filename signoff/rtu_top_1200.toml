@@ -101,10 +101,10 @@ to_ns = "sustained_end_ns"
 sources.VDD = [["M9", 29.100, 19.667], ["M9", 29.100, 25.000], ["M9", 29.100, 30.333], ["M9", 23.900, 19.667], ["M9", 23.900, 25.000], ["M9", 23.900, 30.333], ["M9", 18.700, 19.667], ["M9", 18.700, 25.000], ["M9", 18.700, 30.333], ["M9", 29.100, 119.667], ["M9", 29.100, 125.000], ["M9", 29.100, 130.333], ["M9", 23.900, 119.667], ["M9", 23.900, 125.000], ["M9", 23.900, 130.333], ["M9", 18.700, 119.667], ["M9", 18.700, 125.000], ["M9", 18.700, 130.333], ["M9", 29.100, 219.667], ["M9", 29.100, 225.000], ["M9", 29.100, 230.333], ["M9", 23.900, 219.667], ["M9", 23.900, 225.000], ["M9", 23.900, 230.333], ["M9", 18.700, 219.667], ["M9", 18.700, 225.000], ["M9", 18.700, 230.333], ["M9", 81.100, 69.667], ["M9", 81.100, 75.000], ["M9", 81.100, 80.333], ["M9", 75.900, 69.667], ["M9", 75.900, 75.000], ["M9", 75.900, 80.333], ["M9", 70.700, 69.667], ["M9", 70.700, 75.000], ["M9", 70.700, 80.333], ["M9", 81.100, 169.667], ["M9", 81.100, 175.000], ["M9", 81.100, 180.333], ["M9", 75.900, 169.667], ["M9", 75.900, 175.000], ["M9", 75.900, 180.333], ["M9", 70.700, 169.667], ["M9", 70.700, 175.000], ["M9", 70.700, 180.333], ["M9", 81.100, 269.667], ["M9", 81.100, 275.000], ["M9", 75.900, 269.667], ["M9", 75.900, 275.000], ["M9", 70.700, 269.667], ["M9", 70.700, 275.000], ["M9", 132.650, 19.667], ["M9", 132.650, 25.000], ["M9", 132.650, 30.333], ["M9", 127.900, 19.667], ["M9", 127.900, 25.000], ["M9", 127.900, 30.333], ["M9", 122.700, 19.667], ["M9", 122.700, 25.000], ["M9", 122.700, 30.333], ["M9", 117.650, 19.667], ["M9", 117.650, 25.000], ["M9", 117.650, 30.333], ["M9", 132.650, 119.667], ["M9", 132.650, 125.000], ["M9", 132.650, 130.333], ["M9", 127.900, 119.667], ["M9", 127.900, 125.000], ["M9", 127.900, 130.333], ["M9", 122.700, 119.667], ["M9", 122.700, 125.000], ["M9", 122.700, 130.333], ["M9", 117.650, 119.667], ["M9", 117.650, 125.000], ["M9", 117.650, 130.333], ["M9", 132.650, 219.667], ["M9", 132.650, 225.000], ["M9", 132.650, 230.333], ["M9", 127.900, 219.667], ["M9", 127.900, 225.000], ["M9", 127.900, 230.333], ["M9", 122.700, 219.667], ["M9", 122.700, 225.000], ["M9", 122.700, 230.333], ["M9", 117.650, 219.667], ["M9", 117.650, 225.000], ["M9", 117.650, 230.333], ["M9", 179.900, 69.667], ["M9", 179.900, 75.000], ["M9", 179.900, 80.333], ["M9", 174.700, 69.667], ["M9", 174.700, 75.000], ["M9", 174.700, 80.333], ["M9", 169.500, 69.667], ["M9", 169.500, 75.000], ["M9", 169.500, 80.333], ["M9", 179.900, 169.667], ["M9", 179.900, 175.000], ["M9", 179.900, 180.333], ["M9", 174.700, 169.667], ["M9", 174.700, 175.000], ["M9", 174.700, 180.333], ["M9", 169.500, 169.667], ["M9", 169.500, 175.000], ["M9", 169.500, 180.333], ["M9", 179.900, 269.667], ["M9", 179.900, 275.000], ["M9", 174.700, 269.667], ["M9", 174.700, 275.000], ["M9", 169.500, 269.667], ["M9", 169.500, 275.000], ["M9", 231.900, 19.667], ["M9", 231.900, 25.000], ["M9", 231.900, 30.333], ["M9", 226.700, 19.667], ["M9", 226.700, 25.000], ["M9", 226.700, 30.333], ["M9", 221.500, 19.667], ["M9", 221.500, 25.000], ["M9", 221.500, 30.333], ["M9", 217.050, 19.667], ["M9", 217.050, 25.000], ["M9", 217.050, 30.333], ["M9", 231.900, 119.667], ["M9", 231.900, 125.000], ["M9", 231.900, 130.333], ["M9", 226.700, 119.667], ["M9", 226.700, 125.000], ["M9", 226.700, 130.333], ["M9", 221.500, 119.667], ["M9", 221.500, 125.000], ["M9", 221.500, 130.333], ["M9", 217.050, 119.667], ["M9", 217.050, 125.000], ["M9", 217.050, 130.333], ["M9", 231.900, 219.667], ["M9", 231.900, 225.000], ["M9", 231.900, 230.333], ["M9", 226.700, 219.667], ["M9", 226.700, 225.000], ["M9", 226.700, 230.333], ["M9", 221.500, 219.667], ["M9", 221.500, 225.000], ["M9", 221.500, 230.333], ["M9", 217.050, 219.667], ["M9", 217.050, 225.000], ["M9", 217.050, 230.333], ["M9", 278.700, 69.667], ["M9", 278.700, 75.000], ["M9", 278.700, 80.333], ["M9", 273.500, 69.667], ["M9", 273.500, 75.000], ["M9", 273.500, 80.333], ["M9", 268.300, 69.667], ["M9", 268.300, 75.000], ["M9", 268.300, 80.333], ["M9", 278.700, 169.667], ["M9", 278.700, 175.000], ["M9", 278.700, 180.333], ["M9", 273.500, 169.667], ["M9", 273.500, 175.000], ["M9", 273.500, 180.333], ["M9", 268.300, 169.667], ["M9", 268.300, 175.000], ["M9", 268.300, 180.333], ["M9", 278.700, 269.667], ["M9", 278.700, 275.000], ["M9", 273.500, 269.667], ["M9", 273.500, 275.000], ["M9", 268.300, 269.667], ["M9", 268.300, 275.000]]
 sources.VSS = [["M9", 31.700, 69.667], ["M9", 31.700, 75.000], ["M9", 31.700, 80.333], ["M9", 26.500, 69.667], ["M9", 26.500, 75.000], ["M9", 26.500, 80.333], ["M9", 21.300, 69.667], ["M9", 21.300, 75.000], ["M9", 21.300, 80.333], ["M9", 31.700, 169.667], ["M9", 31.700, 175.000], ["M9", 31.700, 180.333], ["M9", 26.500, 169.667], ["M9", 26.500, 175.000], ["M9", 26.500, 180.333], ["M9", 21.300, 169.667], ["M9", 21.300, 175.000], ["M9", 21.300, 180.333], ["M9", 31.700, 269.667], ["M9", 31.700, 275.000], ["M9", 26.500, 269.667], ["M9", 26.500, 275.000], ["M9", 21.300, 269.667], ["M9", 21.300, 275.000], ["M9", 82.950, 19.667], ["M9", 82.950, 25.000], ["M9", 82.950, 30.333], ["M9", 78.500, 19.667], ["M9", 78.500, 25.000], ["M9", 78.500, 30.333], ["M9", 73.300, 19.667], ["M9", 73.300, 25.000], ["M9", 73.300, 30.333], ["M9", 68.100, 19.667], ["M9", 68.100, 25.000], ["M9", 68.100, 30.333], ["M9", 82.950, 119.667], ["M9", 82.950, 125.000], ["M9", 82.950, 130.333], ["M9", 78.500, 119.667], ["M9", 78.500, 125.000], ["M9", 78.500, 130.333], ["M9", 73.300, 119.667], ["M9", 73.300, 125.000], ["M9", 73.300, 130.333], ["M9", 68.100, 119.667], ["M9", 68.100, 125.000], ["M9", 68.100, 130.333], ["M9", 82.950, 219.667], ["M9", 82.950, 225.000], ["M9", 82.950, 230.333], ["M9", 78.500, 219.667], ["M9", 78.500, 225.000], ["M9", 78.500, 230.333], ["M9", 73.300, 219.667], ["M9", 73.300, 225.000], ["M9", 73.300, 230.333], ["M9", 68.100, 219.667], ["M9", 68.100, 225.000], ["M9", 68.100, 230.333], ["M9", 130.500, 69.667], ["M9", 130.500, 75.000], ["M9", 130.500, 80.333], ["M9", 125.300, 69.667], ["M9", 125.300, 75.000], ["M9", 125.300, 80.333], ["M9", 120.100, 69.667], ["M9", 120.100, 75.000], ["M9", 120.100, 80.333], ["M9", 130.500, 169.667], ["M9", 130.500, 175.000], ["M9", 130.500, 180.333], ["M9", 125.300, 169.667], ["M9", 125.300, 175.000], ["M9", 125.300, 180.333], ["M9", 120.100, 169.667], ["M9", 120.100, 175.000], ["M9", 120.100, 180.333], ["M9", 130.500, 269.667], ["M9", 130.500, 275.000], ["M9", 125.300, 269.667], ["M9", 125.300, 275.000], ["M9", 120.100, 269.667], ["M9", 120.100, 275.000], ["M9", 182.350, 19.667], ["M9", 182.350, 25.000], ["M9", 182.350, 30.333], ["M9", 177.300, 19.667], ["M9", 177.300, 25.000], ["M9", 177.300, 30.333], ["M9", 172.100, 19.667], ["M9", 172.100, 25.000], ["M9", 172.100, 30.333], ["M9", 167.350, 19.667], ["M9", 167.350, 25.000], ["M9", 167.350, 30.333], ["M9", 182.350, 119.667], ["M9", 182.350, 125.000], ["M9", 182.350, 130.333], ["M9", 177.300, 119.667], ["M9", 177.300, 125.000], ["M9", 177.300, 130.333], ["M9", 172.100, 119.667], ["M9", 172.100, 125.000], ["M9", 172.100, 130.333], ["M9", 167.350, 119.667], ["M9", 167.350, 125.000], ["M9", 167.350, 130.333], ["M9", 182.350, 219.667], ["M9", 182.350, 225.000], ["M9", 182.350, 230.333], ["M9", 177.300, 219.667], ["M9", 177.300, 225.000], ["M9", 177.300, 230.333], ["M9", 172.100, 219.667], ["M9", 172.100, 225.000], ["M9", 172.100, 230.333], ["M9", 167.350, 219.667], ["M9", 167.350, 225.000], ["M9", 167.350, 230.333], ["M9", 229.300, 69.667], ["M9", 229.300, 75.000], ["M9", 229.300, 80.333], ["M9", 224.100, 69.667], ["M9", 224.100, 75.000], ["M9", 224.100, 80.333], ["M9", 218.900, 69.667], ["M9", 218.900, 75.000], ["M9", 218.900, 80.333], ["M9", 229.300, 169.667], ["M9", 229.300, 175.000], ["M9", 229.300, 180.333], ["M9", 224.100, 169.667], ["M9", 224.100, 175.000], ["M9", 224.100, 180.333], ["M9", 218.900, 169.667], ["M9", 218.900, 175.000], ["M9", 218.900, 180.333], ["M9", 229.300, 269.667], ["M9", 229.300, 275.000], ["M9", 224.100, 269.667], ["M9", 224.100, 275.000], ["M9", 218.900, 269.667], ["M9", 218.900, 275.000], ["M9", 281.300, 19.667], ["M9", 281.300, 25.000], ["M9", 281.300, 30.333], ["M9", 276.100, 19.667], ["M9", 276.100, 25.000], ["M9", 276.100, 30.333], ["M9", 270.900, 19.667], ["M9", 270.900, 25.000], ["M9", 270.900, 30.333], ["M9", 281.300, 119.667], ["M9", 281.300, 125.000], ["M9", 281.300, 130.333], ["M9", 276.100, 119.667], ["M9", 276.100, 125.000], ["M9", 276.100, 130.333], ["M9", 270.900, 119.667], ["M9", 270.900, 125.000], ["M9", 270.900, 130.333], ["M9", 281.300, 219.667], ["M9", 281.300, 225.000], ["M9", 281.300, 230.333], ["M9", 276.100, 219.667], ["M9", 276.100, 225.000], ["M9", 276.100, 230.333], ["M9", 270.900, 219.667], ["M9", 270.900, 225.000], ["M9", 270.900, 230.333]]
 
-# Targets of release 1.4 on the grade's top. Its setup target of +10 ps is missed after
-# three attempts and stands in signoff/pending under a key of the project's own, with its
-# best figure, the stage that limits it and the RTL change that would lift it; the
-# specification's limit, no negative slack, is judged by sign-off's slack check.
+# Targets of release 1.4 on the grade's top
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
 
 [[goal]]
 figure = "hold_slack_ns"
