@@ -515,3 +515,118 @@ the power, with each memory at 6.25 mW, the check gives the top 2.18% VDD and 2.
 VSS, and the tile positions 1.39% at worst (``u_tile_3``, VDD: 0.52% tile + 0.87% top)
 (``make check-ir``, ``runs/22-release-1.2.rst``). If the drop must come down, the levers are more M6 straps
 across the banks and a VSS strap at each end of the operand gap.
+
+The 1.2 GHz grade
+-----------------
+
+Release 1.4 is a faster grade of release 1.3's function: the same patched RTL at
+833 ps, in the same outlines, with the same pins, pin order, macro places, channels and
+bump map. Both levels are built again by the same scripts with the grade's settings
+(``flow/rtu_tile_1200.cfg.tcl``, ``flow/rtu_top_1200.cfg.tcl``, which read the
+release's and change only what is listed here), in build folders of their own
+(``make grade-final``). The grade's tile LEF is compared with the release's byte for
+byte by the build.
+
+Port budgets
+~~~~~~~~~~~~
+
+The neighbouring units run on the same clock, so the block's link budgets keep their
+share of the period: hand-off 376 ps, dispatch 417 ps, box and triangle output and its
+ready 541 ps. Inside the block, the tile keeps its 232 ps share at each port, since its
+port registers and output registers need no more at either period, and the spine takes
+the whole cut of 76 ps: 574 ps into and out of the tile (650 at 909 ps), 534 ps for
+``op_valid`` (610). The spine's farthest need is 491 ps (the advance to ``u_tile_4``,
+table above), so the spine still has 83 ps over it. The top's layout reads the
+budgets in ``constraints/rtu_top_1200.budgets.sdc``, and the post-route repair the
+18 ps offset of the outputs in ``constraints/rtu_top_1200.eco.sdc``, as in the release.
+
+The budgets count from the register nearest the mean clock arrival. The release's
+stages choose that register when they read the constraints, before the stage has its
+wires, and at the grade's top it then stood up to 120 ps from the mean, so that the flow
+read its input paths 13 ps worse than sign-off (run 25). The grade's stages read the
+constraints again once their wires are estimated or extracted
+(``constraints_after_parasitics``).
+
+Vt plan
+~~~~~~~
+
+LVT is the default, as in the release (with RVT where the release has it: ties, taps,
+some flops and tree buffers). SLVT goes only on the cones that the trial showed short,
+chosen by query at two stages (``flow/vt_plan.tcl``): behind the tree and behind the
+global route, before each stage's repair, every endpoint of ``u_intake`` and
+``u_merge`` (register data pins and the output gate's enables) under +40 ps has the
+combinational cells and buffers of its worst path swapped for their SLVT twins, three
+passes a stage. Registers, clock gates, tree buffers, held port buffers and latches keep
+their flavour, and the repairs never choose SLVT themselves. The output gate's 20 copies
+are SLVT by setting (``tree_gate_copies``), for a gating setup about 10 ps shorter.
+
+The tile takes none: it met 833 ps at every stage with LVT in the trial (run 25).
+
+SLVT cells on the final layouts (``make checks-grade``, ``checks/slvt_share.py`` with
+the plan's reports, which name the unit of the endpoint behind each swapped cell of the
+flat top):
+
+=========================================  ==============  ======================
+where                                      SLVT cells      share
+=========================================  ==============  ======================
+tile, each of eight                        0               0% of 19,648
+top, on paths into ``u_intake``            387             1.2% of 32,729
+top, on paths into ``u_merge``             107             0.3%
+top, the output gate's copies              20              0.1%
+top, all                                   514             1.6% of 32,729
+whole block                                514             0.3% of 189,913
+=========================================  ==============  ======================
+
+Leakage that the plan costs (``make grade-leakage``: each SLVT cell swapped back to its
+LVT twin in the same session, on the routed top): 4.95 uW more at the typical corner, 0.9% of the top's 530 uW (most of which is the
+memories'), and 29.2 uW more at the slow corner, 4.4% of 659 uW. The fill step also puts
+SLVT filler and decap cells in the top's gaps, since the level reads SLVT's views; the
+kit gives them no leakage, and they carry no logic.
+
+Clock tree and supply
+~~~~~~~~~~~~~~~~~~~~~
+
+The tree has the release's settings, with three changes at the top, each for a path or
+a rail that the grade's attempts showed short (run 26). The output gate's copies stand
+over 5 by 4 regions (4 by 3 in the release), so each has a shallower tree and a later
+clock pin. A ``BUFx2_ASAP7_75t_R`` stands ahead of each of the 14 leaf buffers that
+clock the port registers of the merge's buffer decode and the intake's dispatch and
+hand-off groups, which stood 58 to 88 ps ahead of the reference register. And the tree's
+``BUFx12f`` and ``BUFx16f`` leaf buffers stand midway between a VDD and a VSS strap of
+M7: at the grade's power, a ``BUFx16f`` leaf under a VSS strap and 5.4 um from either
+VDD strap pulled the top's static drop to 2.12% on VDD, over its 2.0% share; a load
+midway between the two nets' straps has about three quarters of the rail resistance on
+its worse rail. They start the legalisation there and then move with the other cells.
+
+The grade's top also has a denser grid in the spine: its M7 straps stand at 5.4 um a
+net instead of 10.8, 0.544 um wide, so that no cell is more than 2.7 um of rail from a
+strap of either net, and take 20% of M7 instead of 10%. With the release's grid the
+grade's top dropped 2.003% on VDD at peak, over its 2.0% share, in the rows along the
+banks at the operand gap (run 26). The banks' M5 straps, placed from the M7 pitch, still
+fall between the M7 straps. M8, M9, the tile's grid and the bump map are the
+release's.
+
+The grade's hold repairs aim at 13 ps (tile) and 14 ps (top), since sign-off read each
+level's first routed layout just under +10 ps where the flow had aimed at 10.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+=====  ==================  ==================  =================  ========
+level  peak power          VDD drop            VSS drop           share
+=====  ==================  ==================  =================  ========
+tile   11.80 mW (10.22)    0.143% (0.165%)     0.149% (0.155%)    0.4%
+top    169.7 mW (151.7)    1.22% (1.63%)       1.35% (1.68%)      2.0%
+=====  ==================  ==================  =================  ========
+
+Release 1.3's figures in brackets. The tile draws 15% more: 9% from the period at the
+same activity per cycle, the rest from the larger cells and 1,563 more cells that
+synthesis and repair took for the shorter period. At 1.25 times the grade's peak the own
+check reads the top at 1.56% on VDD and 1.48% on VSS, and the worst tile position at
+1.50% (``u_tile_3``, VDD: 0.49% in the tile and 1.01% in the top), against 3% (run 26).
+
+The tile's outline is the release's, so its cells fill more of it: 2,769 of 4,412 um2,
+62.8%, where release 1.3's tile fills 58.7%. That is 0.8 points outside the 58% +- 4
+band that the floorplan targets hold it to, and ``check-floorplan-targets`` fails on the
+grade's tile (run 26). The tile keeps +24 ps of setup at sign-off, which area recovery
+on its non-critical cells could trade for the 35 um2 needed; it was not tried.

@@ -139,7 +139,7 @@ GRADE_CHECK_VARS = CHECKS=$(GRADE_CHECKS) CHECK_GRADE=1200 TILE_DEF=$(GRADE_TILE
 	EQUIV_WORK=build/equiv_1200 EQUIV_JOB=$(EQUIV_ROUTED_JOB) MUTANT_PROOFS_WORK=build/mutant_proofs_1200 \
 	SLVT_PLAN_REPORTS="$(GRADE_TOP_DIR)/reports/vt_plan_10_cts.txt $(GRADE_TOP_DIR)/reports/vt_plan_11_groute.txt"
 
-.PHONY: checks-grade handoff-grade grade-early grade-images grade-census grade-leakage
+.PHONY: checks-grade handoff-grade grade-early grade-images grade-census grade-leakage grade-tile-census
 checks-grade: grade-final
 	$(MAKE) -k checks $(GRADE_CHECK_VARS)
 
@@ -197,3 +197,11 @@ grade-leakage: $(GRADE_TILE_DIR)/13_eco.odb $(GRADE_TOP_DIR)/13_eco.odb
 	    || { tail -5 build/$$level/leakage/$$corner.log; exit 1; }; \
 	  grep "^slvt leakage" build/$$level/leakage/$$corner.log | sed "s/^/$$level: /"; \
 	done; done
+
+# The grade's tile cells by class beside release 1.3's (checks/census.py on each tile's
+# final netlist and its sign-off's instance power; make checks-eco1 and checks-grade first)
+grade-tile-census:
+	python3 checks/census.py $(ECO1_CHECKS)/netlist/rtu_tile.v $(CHECK_KIT_LEFS) \
+	  --power build/signoff/rtu_tile_eco1/power/instances.tsv --out $(GRADE_CHECKS)/tile_census_eco1.tsv
+	python3 checks/census.py $(GRADE_CHECKS)/netlist/rtu_tile.v $(CHECK_KIT_LEFS) $(GRADE_SL_LEF) \
+	  --power build/signoff/rtu_tile_1200/power/instances.tsv --out $(GRADE_CHECKS)/tile_census.tsv

@@ -53,7 +53,7 @@ run   what                         stage         WNS ps  TNS ps  hold    overflo
 17    release 1.0, top sign-off    sign-off      +9.1    0       +11.8   n/a       0    7,652
 17    release 1.0, flat timing     checks        +7.5    0       +8.3    n/a       n/a  n/a
 18    review draws, DRC, mutants   sign-off      n/a     n/a     n/a     n/a       0    n/a
-19    mutant draws, directed cases sign-off      n/a     n/a     n/a     n/a       n/a  n/a
+19    mutants, directed cases      sign-off      n/a     n/a     n/a     n/a       n/a  n/a
 19    release 1.1, tile sign-off   sign-off      +23.7   0       +11.2   n/a       0    2,558
 19    release 1.1, top sign-off    sign-off      +9.1    0       +11.8   n/a       0    7,652
 20    flow against sign-off        extraction    n/a     n/a     n/a     n/a       n/a  n/a
@@ -61,9 +61,9 @@ run   what                         stage         WNS ps  TNS ps  hold    overflo
 21    planned broadcast, final     13_eco        +12.3   0       +14.4   0         0    n/a
 21    planned broadcast, final     sign-off      +18.9   0       +14.2   n/a       n/a  5,291
 21    flat timing, both levels     checks        +18.3   0       +11.2   n/a       n/a  n/a
-22    release 1.2 cand. 1, tile  sign-off      +23.7   0       +11.2   n/a       0    2,558
-22    release 1.2 cand. 1, top   sign-off      +18.9   0       +14.2   n/a       0    5,291
-22    release 1.2 cand. 1, flat  checks        +18.3   0       +11.2   n/a       n/a  n/a
+22    release 1.2 cand. 1, tile    sign-off      +23.7   0       +11.2   n/a       0    2,558
+22    release 1.2 cand. 1, top     sign-off      +18.9   0       +14.2   n/a       0    5,291
+22    release 1.2 cand. 1, flat    checks        +18.3   0       +11.2   n/a       n/a  n/a
 23    a: copies by stitch region   sign-off      +8.2    0       +14.7   n/a       n/a  n/a
 23    b: copies' clock buffer      13_eco        +22.8   0       +12.6   0         n/a  n/a
 23    b: copies' clock buffer      sign-off      +19.8   0       +12.0   n/a       n/a  n/a
@@ -83,6 +83,15 @@ run   what                         stage         WNS ps  TNS ps  hold    overflo
 24    release 1.3, tile sign-off   sign-off      +25.6   0       +11.2   n/a       0    2,591
 24    release 1.3, top sign-off    sign-off      +27.5   0       +14.2   n/a       0    5,005
 24    release 1.3, flat timing     checks        +18.4   0       +11.2   n/a       n/a  n/a
+25    grade trial, tile            sign-off      +27.7   0       +9.7    n/a       n/a  2,747
+25    grade trial, top, LVT        clock tree    -21.1   n/a     n/a     n/a       n/a  n/a
+26    grade tile, final            sign-off      +24.3   0       +12.6   n/a       0    2,769
+26    grade top, attempt 1         sign-off      +2.3    0       +14.8   n/a       n/a  n/a
+26    grade top, attempt 3         sign-off      +4.3    0       +9.95   n/a       n/a  n/a
+26    grade top, 3h, old grid      sign-off      +2.2    0       +15.7   n/a       0    5,154
+26    grade top, M7 at 5.4 um      route         +20.1   0       +5.4    0         0    n/a
+26    grade top, final             sign-off      +14.1   0       +14.3   n/a       0    5,158
+26    grade, flat timing           checks        +8.2    0       +12.6   n/a       n/a  n/a
 ====  ===========================  ============  ======  ======  ======  ========  ===  ============
 
 The WNS of run 01 is the synthesis tool's own estimate of the layout. The top's area

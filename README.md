@@ -13,9 +13,49 @@ product with its error lane, around a spine with four 64x256 SRAM banks.
 The routed top: the spine with its four memory banks between two rows of four tiles.
 The routed tile, the placed top and an IR map of each tile row and rail are in
 `doc/images/`, with the tile of release 1.3, routed (`rtu_tile_eco1_routed.png`) and with
-the cells that its ECO added in red (`rtu_tile_eco1_cells.png`).
+the cells that its ECO added in red (`rtu_tile_eco1_cells.png`), and the 1.2 GHz grade's
+routed tile and top (`rtu_tile_1200_routed.png`, `rtu_top_1200_routed.png`) and their
+cells with the SLVT ones in red (`rtu_tile_1200_slvt.png`, which has none, and
+`rtu_top_1200_slvt.png`).
 
 ## Status
+
+**Release 1.4, in work: a 1.2 GHz grade of release 1.3, the same function at 833 ps in
+the same outlines, pins and bump map, built again from release 1.3's sources with SLVT
+cells on the few cones that need them.** Its configurations
+(`signoff/rtu_tile_1200.toml`, `signoff/rtu_top_1200.toml`), constraints, flow settings
+(`flow/rtu_tile_1200.cfg.tcl`, `flow/rtu_top_1200.cfg.tcl`, `flow/grade.mk`) and Vt plan
+(`flow/vt_plan.tcl`) have landed, and `make grade-final` builds both levels. Both give
+**SIGNOFF PASS** on the working tree (layouts of commit f4c21fa, rows recorded in
+`runs/signoff.csv`). The trial is `runs/25-grade-trial.rst`; the Vt plan, the attempts,
+the top's denser M7 grid and the final figures are `runs/26-grade-attempts.rst`, and the
+floorplan document has a section on the grade. **Release 1.4 is not released:** one
+target is missed (the grade's tile fills 62.8% of the release's outline against the
+58% +- 4 utilization target), so `make checks-grade`, and with it `make signoff`, ends
+with that failure. A release run of `make signoff` in a fresh clone of commit 62b8ba2, which has the same layouts, was started to show the rest; its result is recorded below once it ends.
+
+Targets of release 1.4 (release 1.3's figures from run 24, the grade's from run 26):
+
+| figure | release 1.3 at 1.1 GHz | release 1.4 at 1.2 GHz | target | met | source |
+|---|---|---|---|---|---|
+| tile setup at SS / hold, sign-off | +25.6 / +11.2 ps | +24.3 / +12.6 ps | at least +10 / +10 ps | yes | sign-off `slack` |
+| top setup at SS / hold, sign-off | +27.5 / +14.2 ps | +14.1 / +14.3 ps | at least +10 / +10 ps | yes | sign-off `slack` |
+| flat timing, setup at SS / hold at FF | +18.4 / +11.2 ps | +8.2 / +12.6 ps | at least +8 / +8 ps | yes | `checks/flat_timing.tcl` |
+| SLVT share, tile / top / whole block | 0 / 0 / 0% | 0 / 1.6 / 0.3% (top: 387 cells on `u_intake`'s paths, 107 on `u_merge`'s, 20 gate copies) | at most 28% each, by unit | yes | `checks/slvt_share.py` |
+| leakage the SLVT cells cost | - | top +4.95 uW at TT (0.9%), +29.2 uW at SS | recorded | yes | `make grade-leakage` |
+| tile and top power at the sustained stream | 10.223 / 151.7 mW | 11.80 / 169.7 mW: 9% from the clock, the rest from the tile's larger logic and the top's hold buffers | recorded, with the cause | yes | sign-off `power` |
+| static IR at peak, worst rail, tile / top (shares 0.4 / 2.0%) | 0.165 / 1.68% | 0.149% (VSS) / 1.35% (VSS), with the top's M7 straps at twice the density | within the shares | yes | sign-off `ir` |
+| IR at 1.25 times peak, top and every tile position | 2.18 / 1.40% | 1.56 / 1.50% (`u_tile_3`, VDD) | at most 3% | yes | `checks/ir_summary.py` |
+| cells by class, tile and top | tile 18,239, top 31,148 | tile 19,648 (+1,375 logic, +104 hold), top 32,729 (+1,331 hold, +315 slew, -128 tree) | recorded with causes | yes | `make census`, `make grade-tile-census` |
+| longest scan chain | 691 | 687 at the top (tile chains 549 to 550), all 36 flushed | at most 700, every chain flushed | yes | `checks/scan_chains.py` |
+| tile utilization | 58.7% | 62.8% (2,769 of 4,412 um2) | 58% +- 4, as in release 1.3 | **no** | `checks/floorplan_targets.py` |
+
+Throughput (one transform a cycle) and latency (14 cycles) come from the grade's bench
+runs at sign-off; the routed grade tile is proved equal to the patched RTL
+(`make checks-grade`, `equiv-tile`); BIST, four-state and scan checks pass on the
+grade's final netlists; DRC and LVS pass at both levels. The top's setup target was
+missed in three attempts (best +4.3 ps), and was met only once the top's grid was made
+denser for its supply, for a reason not traced (run 26).
 
 **Release 1.3 is an ECO on release 1.2: the error bound now also covers the subnormal
 operands that the value lane flushes** (the arithmetic document, Error bound). The
@@ -105,6 +145,15 @@ figures in the table above:
 
 Open and noted:
 
+- Release 1.4 (the 1.2 GHz grade): its tile fills 62.8% of the release's outline, over
+  the 58% +- 4 utilization target, because its cells are 7% larger at 833 ps; the
+  outline and the band cannot both hold at this area, and area recovery on the tile
+  (+24 ps of setup left) was not tried. `make checks-grade` and `make signoff` fail on
+  that check alone. The top met its +10 ps setup target only after its M7 grid was made
+  denser for the supply, and why its tree then came out 37 ps shorter was not traced
+  (run 26). The grade's SLVT filler and decap cells (603 at the top) carry no leakage in
+  the kit's views.
+
 - Sign-off's `frozen` check refuses a start layout equal to the final one byte for byte,
   which the unchanged top is, and it reads no database of the layout tool in use. The
   top's `[frozen]` table therefore starts from release 1.2's routed top as release 1.2's
@@ -170,11 +219,11 @@ Open and noted:
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks of every landing, also run by `.ci/run` (about 13 minutes) |
+| `make ci` | the checks of every landing, also run by `.ci/run` (about 14 minutes, the grade's early checks included) |
 | `make model-test` | unit tests of the reference model |
 | `make flow-tile`, `make tile-final` | the tile through placement, then to GDS and its views |
 | `make flow-top`, `make top-final` | the top through placement, then to GDS |
-| `make signoff` | both levels and the ECO from a clean checkout, sign-off of all four configurations with the release bars, the own checks and hand-off of release 1.3 |
+| `make signoff` | release 1.2, its ECO (release 1.3) and the 1.2 GHz grade from a clean checkout, sign-off of all six configurations with the release bars (`SIGNOFF_PARALLEL` runs side by side), the own checks and hand-off of release 1.3 and of the grade |
 | `make handoff` | databases, DEF, GDS, LEF, Liberty, netlists, SPEF per corner, SDCs, IR maps, BIST runs, scan tables and a MANIFEST in `build/handoff` |
 | `make doc-images` | the layout pictures in `doc/images` |
 | `make checks` | the own checks beside sign-off (run with `-k`) |
@@ -187,6 +236,10 @@ Open and noted:
 | `make checks-eco1`, `make handoff-eco1` | the own checks and the hand-off views (`build/handoff_eco1`) of release 1.3 |
 | `make eco1-census`, `make eco1-frozen`, `make eco1-top-frozen` | the cells the ECO added and removed; its `[frozen]` exceptions; the top's layout against release 1.2's |
 | `make eco1-images` | the pictures of the ECO tile in `doc/images` |
+| `make grade-final` | both levels of the 1.2 GHz grade to GDS and the tile's views (`flow/grade.mk`) |
+| `make checks-grade`, `make handoff-grade` | the own checks (`build/checks_1200`) and the hand-off views (`build/handoff_1200`) of the grade |
+| `make grade-early` | sign-off's early checks on each grade level's synthesized netlist (also in `make ci`) |
+| `make grade-census`, `make grade-leakage`, `make grade-images` | failing endpoints of a stage by unit and plan edge; the leakage of the Vt plan; the grade's pictures |
 
 The project needs the sign-off command `signoff` (configurations in `signoff/`), the
 ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, OpenROAD, KLayout, Verilator
