@@ -228,8 +228,10 @@ hand-off                           48 files in ``build/handoff_1200``
 
 The floorplan target fails because the outline is the release's and the grade's tile
 cells are 7% larger (2,769 against 2,591 um2): the outline and the utilization band
-cannot both hold at this cell area. Area recovery on the tile, which keeps +24 ps of
-setup, could trade for the 35 um2 needed; it was not tried.
+cannot both hold at this cell area. The 62% edge of the band needs 35 um2 less. A
+first probe, ``repair_timing -recover_power 100`` with a 12 ps setup margin on the
+routed grade tile (+21.6 ps in the flow), changed no cell; a smaller hold margin (the
+tile has 1,450 hold buffers at a 13 ps aim) or synthesis for area were not tried.
 
 Cells by class (``make census`` with the grade's checks for the top, ``make
 grade-tile-census`` for the tile), release 1.3 against the grade:

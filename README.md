@@ -148,7 +148,7 @@ Open and noted:
 - Release 1.4 (the 1.2 GHz grade): its tile fills 62.8% of the release's outline, over
   the 58% +- 4 utilization target, because its cells are 7% larger at 833 ps; the
   outline and the band cannot both hold at this area, and area recovery on the tile
-  (+24 ps of setup left) was not tried. `make checks-grade` and `make signoff` fail on
+  (+24 ps of setup left) changed nothing in a first probe. `make checks-grade` and `make signoff` fail on
   that check alone. The top met its +10 ps setup target only after its M7 grid was made
   denser for the supply, and why its tree then came out 37 ps shorter was not traced
   (run 26). The grade's SLVT filler and decap cells (603 at the top) carry no leakage in
