@@ -92,6 +92,8 @@ run   what                         stage         WNS ps  TNS ps  hold    overflo
 26    grade top, M7 at 5.4 um      route         +20.1   0       +5.4    0         0    n/a
 26    grade top, final             sign-off      +14.1   0       +14.3   n/a       0    5,158
 26    grade, flat timing           checks        +8.2    0       +12.6   n/a       n/a  n/a
+27    release run, grade tile      sign-off      +24.3   0       +12.6   n/a       0    2,769
+27    release run, grade top       sign-off      +14.1   0       +14.3   n/a       0    5,158
 ====  ===========================  ============  ======  ======  ======  ========  ===  ============
 
 The WNS of run 01 is the synthesis tool's own estimate of the layout. The top's area

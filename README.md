@@ -32,7 +32,14 @@ the top's denser M7 grid and the final figures are `runs/26-grade-attempts.rst`,
 floorplan document has a section on the grade. **Release 1.4 is not released:** one
 target is missed (the grade's tile fills 62.8% of the release's outline against the
 58% +- 4 utilization target), so `make checks-grade`, and with it `make signoff`, ends
-with that failure. A release run of `make signoff` in a fresh clone of commit 62b8ba2, which has the same layouts, was started to show the rest; its result is recorded below once it ends.
+with that failure. The release run of `make signoff` in a fresh clone of commit 62b8ba2 (empty HOME and
+build folder, `SIGNOFF_PARALLEL=3 SIGNOFF_JOBS=5`) rebuilt release 1.2 and the ECO of
+release 1.3 with their released DEFs byte for byte, built the grade with the layouts
+signed off in the working tree byte for byte, gave **SIGNOFF PASS with `--release` for
+all six configurations** (the grade's record checks included), passed every own check
+on the ECO design and its hand-off, and every own check on the grade but that one; it
+then stopped before the grade's hand-off, which runs in the working tree on the same
+layouts (48 files). The run took 2 hours 3 minutes (`runs/27-release-1.4-run.rst`).
 
 Targets of release 1.4 (release 1.3's figures from run 24, the grade's from run 26):
 
