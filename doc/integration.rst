@@ -218,15 +218,15 @@ step  action                          result
 
 A core reset alone (``rst_n``) drops all work in flight, clears the scoreboard and the
 event counters, and ends a running BIST as aborted. The APB registers and a finished
-snapshot stay. ``pclk`` must run whenever ``rst_n`` is released while ``presetn`` is
-high, because the core waits for the APB side's confirmation, three to four ``pclk``
-cycles after the reset began, and would otherwise stay in reset. While ``presetn`` is
-low, the core leaves reset four ``clk`` edges after ``rst_n`` rises. A core reset much
-shorter than a ``pclk`` cycle still works (the interface document, Short core resets).
+snapshot stay. With ``presetn`` high the core leaves reset only once the APB side has
+confirmed the reset, so ``pclk`` must run for the ports to open. The interface document
+gives the edge at which they open and when either clock may be stopped. A core reset
+much shorter than a ``pclk`` cycle still works (the interface document, Short core
+resets).
 
 An APB reset alone (``presetn``) returns the registers to their reset values and drops
-an access in progress. Traffic and the counters go on, and a running BIST finishes with
-the ports closed but is not reported.
+an access that is still waiting for ``apb_pready``. Traffic and the counters go on, and
+a running BIST finishes with the ports closed but is not reported.
 
 Scan
 ----
@@ -316,11 +316,10 @@ step  access                              expected
 ====  ==================================  ==============================================
 
 A start closes ``lh_ready`` and ``dsp_ready``, lets the work in flight leave, and then
-takes the banks. From idle the ports stay closed for 1,286 ``clk`` cycles (1.17 us), as
-the bench measured in the top's sign-off in run 14 (figure ``bench_bist_cycles``).
-``BIST_DONE`` reads 1 from the seventh ``pclk`` edge after the run ends. With traffic
-the draining adds the time that the work in flight needs, and a low ``bt_ready`` holds
-the run in ``BIST_DRAINING``.
+takes the banks. From idle the ports stay closed for about 1.17 us at 909 ps, and
+``BIST_DONE`` reads 1 soon after they open. The interface document (Registers, Memory
+BIST) gives both in clock edges. With traffic the draining adds the time that the work
+in flight needs, and a low ``bt_ready`` holds the run in ``BIST_DRAINING``.
 
 A failure names only the bank, not the word or the bit. ``BIST_ABORTED`` at 1 means a
 core reset ended the run, and ``BIST_FAIL`` then means nothing. A core reset within

@@ -105,9 +105,10 @@ that outputs keep the hand-off order.
 Resets
 ------
 
-No port accepts a transfer while the logic behind it is in reset: ``lh_ready`` and
+No port accepts a transfer while the logic behind it is in reset. ``lh_ready`` and
 ``dsp_ready`` are low while the core is in reset, and ``apb_pready`` answers no access
-while the APB side is in reset.
+while the APB side is in reset. The ports are registers, so they close only at the first
+edge of a reset, and a transfer at that edge is still made. The table gives its outcome.
 
 ======================  =============================================================
 event                   effect
@@ -115,21 +116,30 @@ event                   effect
 ``rst_n`` low (core     Requests in the intake, skids, pipeline, write buffers and
 reset alone)            output buffer are dropped, and the scoreboard is cleared.
                         ``lh_ready``, ``dsp_ready`` and ``bt_valid`` are low from the
-                        first ``clk`` edge of the reset. A running BIST ends as
-                        aborted. Event counters clear. Slot contents are undefined
-                        until each slot is dispatched again. The core stays in reset
-                        after ``rst_n`` rises until the APB side has seen the reset
-                        and dropped its requests, three to four ``pclk`` cycles after
-                        the reset began, so a start that was in flight is never
-                        carried out later. While ``presetn`` holds the APB side in
-                        reset, the core does not wait for it. ``bt_ray`` and
-                        ``bt_err`` read zero from the end of the reset until the
-                        first output.
-``presetn`` low (APB    Registers return to their defaults and an access in progress
-reset alone)            is dropped. Traffic continues. A BIST that is running goes on
-                        to its end, keeping the ports closed until then, but its
-                        result is not reported, and a new start is refused until the
-                        core is idle again.
+                        first ``clk`` edge of the reset. A hand-off or dispatch that
+                        transfers at that edge is dropped with the work in flight,
+                        and an output that transfers there has left the unit. A
+                        running BIST ends as aborted. Event counters clear. Slot
+                        contents are undefined until each slot is dispatched again.
+                        The core stays in reset after ``rst_n`` rises until the APB
+                        side has seen the reset and dropped its requests, so a start
+                        that was in flight is never carried out later. ``lh_ready``
+                        and ``dsp_ready`` rise one ``clk`` edge after the core leaves
+                        reset. The first transfer can be at the later of the fifth
+                        ``clk`` edge after the first ``pclk`` edge at which
+                        ``STATUS`` shows ``CORE_RESET`` and the sixth ``clk`` edge
+                        after ``rst_n`` rises. While ``presetn`` holds the APB side
+                        in reset, the core does not wait for it, and only the sixth
+                        edge after ``rst_n`` rises applies. ``bt_ray`` and ``bt_err``
+                        read zero from the end of the reset until the first output.
+``presetn`` low (APB    Registers return to their defaults. An access whose
+reset alone)            ``apb_pready`` is high at the first ``pclk`` edge of the
+                        reset completes there, and its write took effect before the
+                        reset. Any other access in progress is dropped. Traffic
+                        continues. A BIST that is running goes on to its end,
+                        keeping the ports closed until then, but its result is not
+                        reported. ``BIST_IDLE`` reads 1, and a start is accepted,
+                        from the third ``pclk`` edge after such a run ends.
 ======================  =============================================================
 
 The registers section gives the exact register behaviour around each reset.
@@ -142,7 +152,8 @@ The registers sit behind the APB slave in the ``pclk`` domain. ``apb_paddr`` bit
 11:2 select a 32-bit register, and bits 1:0 are ignored. Every access takes exactly one
 wait state: ``apb_pready`` rises for the second cycle of the access phase, together with
 ``apb_prdata`` and ``apb_pslverr``. A write takes effect at the ``pclk`` edge that ends
-the first cycle of the access phase, and its ``apb_pslverr`` says whether it did.
+the first cycle of the access phase, and its ``apb_pslverr`` says whether it did. A read
+returns the register as it stands at that same edge.
 
 =======  ==============  ================  ===========  ======================================
 address  name            access            reset value  contents
@@ -219,8 +230,10 @@ address  name            counts
 0x014    ``DISPATCHES``  transfers on ``dsp_``
 0x018    ``OUTPUTS``     transfers on ``bt_``
 0x01C    ``WRITEBACKS``  results of nested hand-offs written back to a bank
-0x020    ``STALLS``      ``clk`` cycles in which the pipeline held for lack of output
-                         buffer space
+0x020    ``STALLS``      ``clk`` cycles in which the stages after the bank read hold
+                         (A2 low, the specification's Flow control). It stays 0 while
+                         ``bt_ready`` stays high, and otherwise its count is not fixed
+                         at the ports.
 =======  ==============  ==================================================================
 
 Each register is 32 bits wide (bits 31:0), resets to 0 and holds the value of its counter
@@ -261,8 +274,8 @@ After an accepted start, ``STATUS`` goes through these states:
 ==========================  ==================================================================
 ``STATUS`` reads            meaning
 ==========================  ==================================================================
-``BIST_IDLE`` = 0           the start is on its way to the core, which takes it within about
-                            three ``clk`` cycles
+``BIST_IDLE`` = 0           the start is on its way to the core, which takes it at the third
+                            ``clk`` edge after the write takes effect
 ``BIST_DRAINING`` = 1       ``lh_ready`` and ``dsp_ready`` are closed. Work that was accepted
                             completes normally, outputs leave on ``bt_`` and write-backs
                             reach the banks
@@ -271,12 +284,13 @@ After an accepted start, ``STATUS`` goes through these states:
 ==========================  ==================================================================
 
 The core takes the banks only after it has been idle for two cycles in a row, at least
-four cycles after it closed the ports. With no traffic, a run takes 1,288 ``clk`` cycles
-(1.17 us) from the core taking the start to its end. The run ends at the ``clk`` edge
-before ``lh_ready`` rises. ``STATUS`` shows neither ``BIST_RUNNING`` nor ``BIST_DONE`` at
-the sixth ``pclk`` edge after that, and shows ``BIST_DONE`` from the seventh. While ``bt_ready`` stays low the run waits in
-``BIST_DRAINING``. Bank contents are lost, so every slot must be dispatched again before
-a hand-off reads it.
+four cycles after it closed the ports. From idle, ``lh_ready`` and ``dsp_ready`` are low
+at 1,287 consecutive ``clk`` edges (1.17 us at 909 ps), the first of them the sixth
+``clk`` edge after the ``pclk`` edge at which the write takes effect. The run ends at the
+``clk`` edge before ``lh_ready`` rises. ``STATUS`` shows neither ``BIST_RUNNING`` nor ``BIST_DONE`` at
+the sixth ``pclk`` edge after that, and shows ``BIST_DONE`` from the seventh. While
+``bt_ready`` stays low the run waits in ``BIST_DRAINING``. Bank contents are lost, so
+every slot must be dispatched again before a hand-off reads it.
 
 A start is accepted only while ``BIST_IDLE`` is 1 and ``CORE_RESET`` is 0, so a start
 during a run, or while an earlier start is on its way, is refused with ``apb_pslverr``.
@@ -293,13 +307,14 @@ They wrap at 2^32. The APB side sees them only as a snapshot:
 2. The request crosses to ``clk``, where all five counters are copied at one edge into a
    held register, and an acknowledge crosses back. The APB side then copies the held
    values, which stay still until the next request.
-3. ``SNAPSHOT_BUSY`` falls and ``SNAPSHOT_VALID`` rises together, about six ``pclk``
-   cycles after the write. The counter registers can now be read in any order.
+3. ``SNAPSHOT_BUSY`` falls and ``SNAPSHOT_VALID`` rises together. ``STATUS`` shows them
+   from the seventh ``pclk`` edge after the edge at which the write takes effect. The
+   counter registers can then be read in any order.
 
 A snapshot holds every event up to one ``clk`` edge between the write and the rise of
 ``SNAPSHOT_VALID``. That edge comes within six ``clk`` cycles of the edge at which the
-write takes effect, because the request reaches ``clk`` within about three, as a start
-does. Each event reaches its counter within three ``clk`` cycles of the
+write takes effect, because the request is taken at the third ``clk`` edge after it, as
+a start is. Each event reaches its counter within three ``clk`` cycles of the
 transfer that it counts, so once the ports have been quiet for 30 ``clk`` cycles a
 snapshot gives the exact counts since the core left reset. An APB reset does not stop
 the counters.
@@ -347,10 +362,14 @@ still under way, and a start written in the first cycle after ``CORE_RESET`` fal
 accepted. When both resets are applied together, ``STATUS`` returns to its reset
 value and no run is reported.
 
-``pclk`` must run whenever ``rst_n`` is released while ``presetn`` is high. The core
-leaves reset only when the APB side confirms that it has seen the reset, and without
-``pclk`` it would wait forever. While ``presetn`` is low, the core leaves reset four
-``clk`` edges after ``rst_n`` rises, as if confirmed.
+A core reset with ``presetn`` high ends only on the APB side's confirmation (see Resets),
+so the core stays in reset while ``pclk`` is stopped. ``pclk`` must run from an accepted
+BIST start until ``BIST_DONE`` or ``BIST_ABORTED`` reads 1, because an APB side that has
+not seen the run under way before it ends waits for it until a reset. ``STATUS`` then
+reads ``BIST_IDLE``, ``BIST_DONE`` and ``BIST_ABORTED`` as 0, and every start is refused.
+At other times either clock may stop while its reset is high. APB accesses are still
+answered while ``clk`` is stopped, and a start or snapshot request completes once ``clk``
+runs again.
 
 A core reset that cleared the BIST fail bits just before the APB side copied them can
 make a finished run read as aborted. This happens only when the reset starts within

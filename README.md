@@ -204,10 +204,10 @@ Open and noted:
   shows at `bt_ray` and `bt_err` inside a core reset that meets a stalled pipeline, where
   the interface leaves them undefined, so no check reads them there
   (`doc/verification.rst`, Mutants, and `runs/19-bench-draws.rst`).
-- Two bench checks pin figures that the interface document does not give: `lh_ready`
-  low at the sixth `clk` edge after a BIST start, and the ports open 1,286 edges after
-  the last output behind a stall. Ten carry terms of the multiplier's tree are never
-  exposed by the directed products and are not proved redundant.
+- One bench check pins a figure that the interface document does not give, the ports
+  opening 1,286 `clk` edges after the last output when a BIST start waits behind a
+  stalled output. Ten carry terms of the multiplier's tree are never exposed by the
+  directed products and are not proved redundant.
 - Sign-off's DRC runs on a sample of windows (180 of the top's 896 and 36 of the tile's
   49 a run). Second draws (`--seed 2`) are in run 18 (release 1.0) and run 23.
 - The broadcast's repeaters are placed by a script and kept from the repairs; its
