@@ -24,3 +24,6 @@ MUTANT_PROOFS_RUN = bash tools/mutant_proofs.sh
 
 # Job of the equivalence of a routed tile, whose clock gates the tree step copied
 EQUIV_ROUTED_JOB = tools/equiv_tile_routed.yaml
+
+# Unit benches of the APB registers and of the spine (tools/unit_bench.sh)
+UNIT_BENCH_RUN = sh tools/unit_bench.sh
