@@ -226,3 +226,14 @@ census: $(CHECKS)/netlist/rtu_top.v
 	  || { echo "census: FAIL, sign-off of the top did not read $(TOP_DEF)"; exit 1; }
 	@python3 checks/census.py $< $(CHECK_KIT_LEFS) $(TILE_LEF) --power $(TOP_SIGNOFF)/power/instances.tsv \
 	  --out $(CHECKS)/census.tsv
+
+# Unit benches on the sources of release 1.3.1: the APB registers with plain synchronizers
+# and with a stand-in whose first stage takes a change at the first or the second edge,
+# and the spine
+UNIT_SOURCES ?= $(ECO2_SRC)
+UNIT_OUT ?= build/unit
+.PHONY: unit-benches
+unit-benches: eco2-src
+	SOURCES=$(UNIT_SOURCES) $(UNIT_BENCH_RUN) rtu_apb_tb tb/rtu_apb_tb.f $(UNIT_OUT)/apb
+	SOURCES=$(UNIT_SOURCES) $(UNIT_BENCH_RUN) rtu_apb_tb tb/rtu_apb_tb_jitter.f $(UNIT_OUT)/apb_jitter
+	SOURCES=$(UNIT_SOURCES) $(UNIT_BENCH_RUN) rtu_spine_tb tb/rtu_spine_tb.f $(UNIT_OUT)/spine

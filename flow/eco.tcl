@@ -26,13 +26,14 @@ proc limit_misses {} {
 
 # What sign-off fails: a negative slack or a broken limit
 # Setup below eco_setup_margin counts as failing: sign-off's extraction can read a few
-# ps worse than the flow's.
+# ps worse than the flow's. Hold below eco_hold_margin counts too, where a level sets it.
 proc failures {slacks misses} {
   set failing {}
   set margin [expr {[info exists ::eco_setup_margin] ? $::eco_setup_margin : 0}]
+  set hold_floor [expr {[info exists ::eco_hold_margin] ? $::eco_hold_margin : 0}]
   dict for {scene slack} $slacks {
     foreach check {setup hold} {
-      if {[dict get $slack $check] < ($check eq "setup" ? $margin : 0)} {
+      if {[dict get $slack $check] < ($check eq "setup" ? $margin : $hold_floor)} {
         lappend failing "$check at $scene"
       }
     }

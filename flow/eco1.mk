@@ -54,15 +54,15 @@ $(ECO1_TILE_DIR)/released.v: $(TILE_DIR)/13_eco.odb checks/write_netlist.tcl
 	DEF=$(TILE_DIR)/13_eco.def VIEWS= NETLIST=$@ $(VIEW_RUN) checks/write_netlist.tcl > $(ECO1_TILE_DIR)/released.log 2>&1
 
 ECO1_LIBS = $(shell tclsh <<<'source flow/kit.tcl; puts $$kit_libs(slow)')
-$(ECO1_TILE_DIR)/cones.tcl: $(ECO1_TILE_DIR)/released.v $(ECO1_TILE_DIR)/synth/synth.v flow/eco1_cones.py
-	python3 flow/eco1_cones.py $(ECO1_TILE_DIR)/released.v $(ECO1_TILE_DIR)/synth/synth.v $@ $(ECO1_TILE_DIR)/cones.txt $(ECO1_LIBS)
+$(ECO1_TILE_DIR)/cones.tcl: $(ECO1_TILE_DIR)/released.v $(ECO1_TILE_DIR)/synth/synth.v flow/eco_cones.py
+	python3 flow/eco_cones.py eco1 $(ECO1_TILE_DIR)/released.v $(ECO1_TILE_DIR)/synth/synth.v $@ $(ECO1_TILE_DIR)/cones.txt $(ECO1_LIBS)
 
 $(ECO1_TILE_DIR)/stamps/14_eco1: $(TILE_DIR)/13_eco.odb $(ECO1_TILE_DIR)/cones.tcl FORCE
-	@$(STAMP) $@ $(TILE_DIR)/13_eco.odb $(ECO1_TILE_DIR)/cones.tcl flow/eco1_tile.tcl flow/rtu_tile.cfg.tcl $(FLOW_COMMON) $(wildcard constraints/rtu_tile.*.sdc) $(SIGNOFF_SDC)
+	@$(STAMP) $@ $(TILE_DIR)/13_eco.odb $(ECO1_TILE_DIR)/cones.tcl flow/eco_cones.tcl flow/rtu_tile.cfg.tcl $(FLOW_COMMON) $(wildcard constraints/rtu_tile.*.sdc) $(SIGNOFF_SDC)
 
 $(ECO1_TILE_DIR)/14_eco1.odb: $(ECO1_TILE_DIR)/stamps/14_eco1
-	LEVEL=rtu_tile STAGE_IN=$(TILE_DIR)/13_eco.odb STAGE_OUT=$(ECO1_TILE_DIR)/14_eco1 ECO_CONES=$(ECO1_TILE_DIR)/cones.tcl \
-	$(PNR_RUN) flow/eco1_tile.tcl > $(ECO1_TILE_DIR)/14_eco1.log 2>&1 || (tail -20 $(ECO1_TILE_DIR)/14_eco1.log; exit 1)
+	LEVEL=rtu_tile STAGE_IN=$(TILE_DIR)/13_eco.odb STAGE_OUT=$(ECO1_TILE_DIR)/14_eco1 ECO_CONES=$(ECO1_TILE_DIR)/cones.tcl ECO_NAME=eco1 \
+	$(PNR_RUN) flow/eco_cones.tcl > $(ECO1_TILE_DIR)/14_eco1.log 2>&1 || (tail -20 $(ECO1_TILE_DIR)/14_eco1.log; exit 1)
 
 $(ECO1_TILE_DIR)/stamps/15_eco: $(ECO1_TILE_DIR)/14_eco1.odb FORCE
 	@$(STAMP) $@ $(ECO1_TILE_DIR)/14_eco1.odb flow/eco.tcl $(LAYOUT_FROZEN) flow/rtu_tile.cfg.tcl flow/rtu_tile_eco1.cfg.tcl $(FLOW_COMMON) $(wildcard constraints/rtu_tile.*.sdc) $(SIGNOFF_SDC)

@@ -1,7 +1,8 @@
-# Functional ECO of the routed tile: the patched cones from flow/eco1_cones.py
+# Functional ECO of a routed level: the patched cones from flow/eco_cones.py
 
 source flow/open.tcl
 source $::env(ECO_CONES)
+set eco_name $::env(ECO_NAME)
 
 set reports [file dirname $stage_out]/reports
 file mkdir $reports
@@ -33,7 +34,7 @@ proc eco_net {token} {
     layout {
       set net [$::block findNet $name]
       if {$net eq "NULL"} {
-        error "eco1: the layout has no net $name"
+        error "$::eco_name: the layout has no net $name"
       }
     }
     pin {
@@ -41,15 +42,22 @@ proc eco_net {token} {
       set inst_name [join [lrange [split $token :] 1 end-1] :]
       set inst [$::block findInst $inst_name]
       if {$inst eq "NULL"} {
-        error "eco1: the layout has no cell $inst_name"
+        error "$::eco_name: the layout has no cell $inst_name"
       }
       set net [[$inst findITerm $pin] getNet]
       if {$net eq "NULL"} {
-        error "eco1: $inst_name/$pin is not connected"
+        error "$::eco_name: $inst_name/$pin is not connected"
       }
     }
+    port {
+      set bterm [$::block findBTerm $name]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "$::eco_name: the layout has no port $name"
+      }
+      set net [$bterm getNet]
+    }
     default {
-      error "eco1: unread token $token"
+      error "$::eco_name: unread token $token"
     }
   }
   dict set ::touched [$net getName] 1
@@ -59,17 +67,17 @@ proc eco_net {token} {
 proc connect {inst pin token} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
-    error "eco1: [[$inst getMaster] getName] has no pin $pin"
+    error "$::eco_name: [[$inst getMaster] getName] has no pin $pin"
   }
   $iterm connect [eco_net $token]
 }
 
 # Added registers, as scan flops like every other
 set added_flops {}
-foreach entry $eco1_added {
+foreach entry $eco_added {
   lassign $entry name master data clock output
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w)$} $master -> size vt]} {
-    error "eco1: $name is a $master, which has no scan twin"
+    error "$::eco_name: $name is a $master, which has no scan twin"
   }
   # Bus brackets are escaped in the layout's names, as the flow's own flops have them.
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt] \
@@ -80,7 +88,7 @@ foreach entry $eco1_added {
 
 # Cone cells
 set cone_cells {}
-foreach entry $eco1_cells {
+foreach entry $eco_cells {
   lassign $entry name master pins
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   foreach {pin token} $pins {
@@ -91,11 +99,11 @@ foreach entry $eco1_cells {
 
 # Changed registers take their new next state; the old one is swept below.
 set dropped {}
-foreach entry $eco1_changed {
+foreach entry $eco_changed {
   lassign $entry name data
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    error "eco1: the layout has no register $name"
+    error "$::eco_name: the layout has no register $name"
   }
   set iterm [$inst findITerm D]
   lappend dropped [$iterm getNet]
@@ -207,7 +215,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
 }
 foreach inst $new_cells {
   if {![dict exists $placed $inst]} {
-    error "eco1: [$inst getName] shares no net with a placed cell"
+    error "$::eco_name: [$inst getName] shares no net with a placed cell"
   }
   $inst setPlacementStatus PLACED
 }
@@ -226,13 +234,14 @@ foreach inst $locked {
 check_placement
 
 # Clock and scan of the added flops: each takes the clock net of a near flop on the same
-# clock gate and goes into that flop's chain just ahead of it. Of the ten nearest, the
-# flop of the chain that has taken the fewest so far is chosen, to keep chains even.
+# clock gate, or on the same clock port, and goes into that flop's chain just ahead of
+# it. Of the ten nearest, the flop of the chain that has taken the fewest so far is
+# chosen, to keep chains even.
 proc clock_root {net} {
   if {[dict exists $::roots $net]} {
     return [dict get $::roots $net]
   }
-  set root $net
+  set root [$net getName]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
@@ -269,7 +278,7 @@ proc scan_next {net} {
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend found $inst
-    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+    } elseif {[regexp {^(BUF|HB|INV|DLL)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[scan_next [$output getNet]]
@@ -279,13 +288,26 @@ proc scan_next {net} {
   }
   return $found
 }
+# Chains start at a scan input port, or at a block's scan output where the level's own
+# flops follow a block's chain; lock-up latches are passed like buffers.
+set chain_starts {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]]} {
+    lappend chain_starts [$bterm getNet]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[string match scan_out* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend chain_starts [$iterm getNet]
+      }
+    }
+  }
+}
 set chain_of {}
 set chain 0
-foreach bterm [$block getBTerms] {
-  if {![string match scan_in* [$bterm getName]]} {
-    continue
-  }
-  set net [$bterm getNet]
+foreach net $chain_starts {
   while {[llength [set next [scan_next $net]]] == 1} {
     dict set chain_of [lindex $next 0] $chain
     set net [[[lindex $next 0] findITerm QN] getNet]
@@ -296,7 +318,11 @@ set taken {}
 set stitched {}
 foreach entry $added_flops {
   lassign $entry inst data clock
-  set gate [join [lrange [split $clock :] 1 end-1] :]
+  if {[string match port:* $clock]} {
+    set gate [string range $clock 5 end]
+  } else {
+    set gate [join [lrange [split $clock :] 1 end-1] :]
+  }
   lassign [$inst getLocation] x y
   set near {}
   foreach candidate $flops {
@@ -308,7 +334,7 @@ foreach entry $added_flops {
     lappend near [list [expr {abs($fx - $x) + abs($fy - $y)}] $flop]
   }
   if {[llength $near] == 0} {
-    error "eco1: no flop of [$inst getName] on $gate"
+    error "$::eco_name: no flop of [$inst getName] on $gate"
   }
   set best {}
   set fewest {}
@@ -343,9 +369,9 @@ foreach inst [$block getInsts] {
     lappend moved $name
   }
 }
-set report [open $reports/eco1_changes.txt w]
-puts $report "registers changed [llength $eco1_changed], added [llength $eco1_added], cone cells added [llength $cone_cells], cells removed [llength $removed], start cells moved [llength $moved]"
-foreach entry $eco1_changed {
+set report [open $reports/${eco_name}_changes.txt w]
+puts $report "registers changed [llength $eco_changed], added [llength $eco_added], cone cells added [llength $cone_cells], cells removed [llength $removed], start cells moved [llength $moved]"
+foreach entry $eco_changed {
   puts $report "changed [lindex $entry 0]"
 }
 foreach line $stitched {
@@ -361,11 +387,11 @@ foreach name $moved {
   puts $report "moved $name"
 }
 close $report
-puts "eco1: chains [dict size $chain_of] flops long, added to each: $taken"
-puts "eco1: [llength $eco1_changed] registers changed, [llength $eco1_added] added, [llength $cone_cells] cone cells,\
+puts "$eco_name: chains [dict size $chain_of] flops long, added to each: $taken"
+puts "$eco_name: [llength $eco_changed] registers changed, [llength $eco_added] added, [llength $cone_cells] cone cells,\
   [llength $removed] cells removed, [llength $moved] start cells moved"
 if {[llength $moved] > 0} {
-  error "eco1: start cells moved: [lrange $moved 0 9]"
+  error "$::eco_name: start cells moved: [lrange $moved 0 9]"
 }
 
 # Route the touched nets again
@@ -378,13 +404,13 @@ foreach name $names {
     incr destroyed
   }
 }
-puts "eco1: wires of $destroyed nets taken up"
+puts "$eco_name: wires of $destroyed nets taken up"
 
 filler_placement $kit_fill_cells
 global_connect
 check_placement
 global_route -end_incremental
-detailed_route -output_drc $reports/eco1_drc.rpt -verbose 1
+detailed_route -output_drc $reports/${eco_name}_drc.rpt -verbose 1
 check_wiring
 
 # The repair behind this stage may size and buffer only the new cells: a start cell that
