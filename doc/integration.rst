@@ -392,6 +392,24 @@ makes the tile's chains 543, 553, 552 and 550 flops long. ``make handoff-eco1`` 
 the views of release 1.3 to ``build/handoff_eco1``, with the same contents as the
 release 1.2 hand-off above.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 mends two clock-domain crossings of the APB registers (the interface
+document, Resets and STATUS). A core reset that begins while ``STATUS`` still shows
+``CORE_RESET`` for the one before is now confirmed by the APB side before the core leaves
+it, and ``BIST_DRAINING`` and ``BIST_RUNNING`` cross as a Gray-coded pair, so a start is
+never accepted during a run that goes on after an APB reset. The ports, their timing
+budgets, latency and throughput are release 1.3's, and so are the tiles.
+
+The change is a functional ECO on release 1.3's routed top: the patched cones of the
+reset handshake, the BIST's draining flag and the ``STATUS`` read go in with every other
+cell of release 1.3 held in place. It adds one flop (the notice that crosses to
+``pclk``), which joins a top scan chain next to a flop on the same clock branch, 30
+gates and three hold buffers, and removes 17 cells of the old cones. The top's pins,
+outline, grid and clock tree are unchanged. ``make handoff-eco2`` writes the views of
+release 1.3.1 to ``build/handoff_eco2``.
+
 Release 1.4: the 1.2 GHz grade
 ------------------------------
 

@@ -128,10 +128,17 @@ reset alone)            output buffer are dropped, and the scoreboard is cleared
                         reset. The first transfer can be at the later of the fifth
                         ``clk`` edge after the first ``pclk`` edge at which
                         ``STATUS`` shows ``CORE_RESET`` and the sixth ``clk`` edge
-                        after ``rst_n`` rises. While ``presetn`` holds the APB side
-                        in reset, the core does not wait for it, and only the sixth
-                        edge after ``rst_n`` rises applies. ``bt_ray`` and ``bt_err``
-                        read zero from the end of the reset until the first output.
+                        after ``rst_n`` rises. A reset that begins while ``STATUS``
+                        still shows ``CORE_RESET`` for the one before is confirmed
+                        only after ``CORE_RESET`` has read 0 at two ``pclk`` edges.
+                        The core then stays in it until ``CORE_RESET`` reads 1 again,
+                        at the sixth ``pclk`` edge after ``lh_ready`` rose from the
+                        one before, and the first transfer counts from that edge
+                        (about 60 ns after ``lh_ready`` rose, at ``pclk`` 10 ns).
+                        While ``presetn`` holds the APB side in reset, the core does
+                        not wait for it, and only the sixth edge after ``rst_n``
+                        rises applies. ``bt_ray`` and ``bt_err`` read zero from the
+                        end of the reset until the first output.
 ``presetn`` low (APB    Registers return to their defaults. An access whose
 reset alone)            ``apb_pready`` is high at the first ``pclk`` edge of the
                         reset completes there, and its write took effect before the
@@ -216,7 +223,11 @@ bits   field               reset  meaning
 =====  ==================  =====  ==============================================================
 
 ``BIST_DRAINING`` and ``BIST_RUNNING`` show the core as it is, also during a run that
-goes on after an APB reset. ``BIST_DONE`` and ``BIST_ABORTED`` describe only a run that was
+goes on after an APB reset, and never read 1 together. The core's two phase flags cross
+to ``pclk`` as a Gray code, so a run passes from draining to running to its end with only
+one of them changing at a time and ``BIST_IDLE`` stays 0 throughout. A core reset that
+ends a run in its first 256 cycles on the banks clears both flags at once, and can then
+show ``BIST_DRAINING`` at one ``pclk`` edge where a synchronizer resolves late. ``BIST_DONE`` and ``BIST_ABORTED`` describe only a run that was
 started over APB since the last APB reset, and they stay until the next accepted start.
 A bank passes when ``BIST_DONE`` is 1 and its ``BIST_FAIL`` bit is 0.
 

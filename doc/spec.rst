@@ -259,4 +259,6 @@ and in a record under ``runs/``.
 Release 1.3 leaves ``rtl/``, the model and the bench as they were and changes the error
 lane by the patches in ``eco/``, which the build applies to a copy (the arithmetic
 document, Error bound, and the integration notes, Release 1.3). A further change takes
-the same form: a patch with its reason, and a record under ``runs/``.
+the same form: a patch with its reason, and a record under ``runs/``. Release 1.3.1
+applies ``eco/crossings_rtl.patch`` and ``eco/crossings_bench.patch`` after them, for the
+crossings of the APB registers (the integration notes, Release 1.3.1).

@@ -426,6 +426,55 @@ also compares the tile's ``[frozen]`` exceptions with what the ECO removed and a
 (``make eco1-frozen``), and the top's layout with release 1.2's byte for byte
 (``make eco1-top-frozen``), beside sign-off's ``frozen`` check of the top.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 changes the crossings of the APB registers. ``eco/crossings_bench.patch``
+changes the copy of the bench in ``build/eco2/src`` after release 1.3's patch. Both
+``short_reset`` runs add a second 2 ns core reset begun 0.2 to 19.1 ns after
+``lh_ready`` rose from a first one, on a grid of eight spacings and again at eight
+random clk phases. ``lh_ready`` must stay low until at least the third ``pclk`` edge
+after the second fall, and a ``STATUS`` read that takes effect at the sixth ``pclk``
+edge after it must show ``CORE_RESET``.
+
+Two unit benches check the APB side's crossings and the spine alone, and ``make ci``
+runs them with ``make unit-benches``:
+
+=======================================  ============================================  ======
+bench and file list                      what it does                                  checks
+=======================================  ============================================  ======
+``rtu_apb_tb``, ``tb/rtu_apb_tb.f``      the registers, the BIST and both resets       2,256
+                                         against a model of the spine, with the
+                                         two-flop synchronizers
+``rtu_apb_tb``,                          the same with ``tb/rtu_sync_jitter.sv``,      2,256
+``tb/rtu_apb_tb_jitter.f``               whose first stage takes each changed bit
+                                         at the first or the second edge at random
+``rtu_spine_tb``, ``tb/rtu_spine_tb.f``  the whole top with the memory model and       11
+                                         the tiles' RTL, over the eleven phases of
+                                         ``tb/rtu_spine_scenario.py`` (sustained
+                                         streams, meetings, nesting, stalls, BIST,
+                                         core reset)
+=======================================  ============================================  ======
+
+The APB bench adds 300 trials of a run that drains behind a stalled output through an
+APB reset, whose drain then ends at a random phase. Half of the trials write a start
+back to back for 500 ns into the run and half read ``STATUS``. Every start must be
+refused, no read during the run may show ``BIST_IDLE`` or both ``BIST_DRAINING`` and
+``BIST_RUNNING``, the register value is also watched at every ``pclk`` edge, and the
+BIST must start once.
+
+On release 1.3's RTL the new cases fail and nothing else does. The top's bench fails in
+its two ``short_reset`` runs alone, 32 errors each (every case of both checks:
+``lh_ready`` rose about 6.2 ns after the second fall, with no ``pclk`` edge between), and
+the APB bench fails with the jitter list alone (2,202 passed, 54 failed: ``BIST_IDLE``
+at 77 ``pclk`` edges during a run, both phase bits at 73, and starts accepted during a
+run in three trials, each followed by a second run). On the patched RTL every run
+passes (runs/28).
+
+``make checks-eco2`` runs the own checks on the design of release 1.3.1, with release
+1.3's tile and the ECO top, and compares the top's ``[frozen]`` exceptions with what the
+ECO removed and added (``make eco2-frozen``).
+
 What is not checked
 -------------------
 

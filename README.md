@@ -64,11 +64,39 @@ grade's final netlists; DRC and LVS pass at both levels. The top's setup target 
 missed in three attempts (best +4.3 ps), and was met only once the top's grid was made
 denser for its supply, for a reason not traced (run 26).
 
+**Release 1.3.1 is release 1.3 with two clock-domain crossings of the APB registers
+mended**: a core reset that begins while `STATUS` still shows `CORE_RESET` for the one
+before is now confirmed by the APB side before the core leaves it, and `BIST_DRAINING`
+and `BIST_RUNNING` cross as a Gray-coded pair, so that no start is accepted during a run
+that goes on after an APB reset (the interface document, Resets and STATUS). The patches
+`eco/crossings_rtl.patch` and `eco/crossings_bench.patch` apply after release 1.3's, and
+`flow/eco2.mk` puts the changed cones into release 1.3's routed top as a functional ECO
+with every other cell held in place: 7 registers changed, one flop and 30 gates added,
+17 cells of the old cones removed, 3 hold buffers added, no cell moved. The tiles are
+release 1.3's. The new bench cases fail on release 1.3's RTL and pass on the patched
+RTL, and `make ci` now runs the unit benches of the APB registers (with plain
+synchronizers and with a stand-in that resolves a change one edge late) and of the spine.
+The record is `runs/28-release-1.3.1.rst`.
+
+Targets of release 1.3.1 (sign-off with `--record` and `make checks-eco2` in the
+working tree, run 28; release 1.3's figures from run 24):
+
+| figure | release 1.3 | release 1.3.1 | target | met | source |
+|---|---|---|---|---|---|
+| top setup at SS / hold at FF, sign-off | +27.5 / +14.2 ps | +27.6 / +12.4 ps | at least +20 / +10 ps | yes | sign-off `slack` |
+| flat timing, setup at SS / hold at FF | +18.4 / +11.2 ps | +18.4 / +11.2 ps | at least +15 / +8 ps | yes | `checks/flat_timing.tcl` |
+| top power at the sustained stream | 151.7 mW | 151.7 mW | recorded | yes | sign-off `power` |
+| top static IR at peak, worst rail | 1.68% | 1.68% | at most 1.80% | yes | sign-off `ir` |
+| IR at 1.25 times peak, top / worst tile position | 2.18 / 1.40% | 2.18 / 1.40% | at most 3% | yes | `checks/ir_summary.py` |
+| start cells moved, top | - | 0 (34 added, 17 removed) | 0 | yes | sign-off `frozen` and `goals` |
+| longest scan chain | 691 | 691, all 36 flushed | at most 700, every chain flushed | yes | `checks/scan_chains.py` |
+| routed top equal to the patched netlist | pass | pass | pass | yes | sign-off `equiv` |
+
 **Release 1.3 is an ECO on release 1.2: the error bound now also covers the subnormal
 operands that the value lane flushes** (the arithmetic document, Error bound). The
 change is a functional ECO of the routed tile of release 1.2: the patches in `eco/`
 change the RTL, the model and the bench in a copy (`build/eco1/src`), and
-`flow/eco1_tile.tcl` puts the patched cones into the routed tile with every cell of
+`flow/eco_cones.tcl` puts the patched cones into the routed tile with every cell of
 release 1.2 held in place. The tile's pins, outline and LEF are unchanged, and the top's
 layout is release 1.2's to the byte; it takes the new tile's GDS and views. The
 released RTL, model, bench and flow are unchanged, and `make` still rebuilds release 1.2
