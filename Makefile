@@ -8,8 +8,8 @@ SHELL := /bin/bash
 include flow/flow.mk
 include checks/checks.mk
 include flow/eco1.mk
-include flow/grade.mk
 include flow/eco2.mk
+include flow/grade.mk
 
 SIGNOFF_JOBS ?= 8
 

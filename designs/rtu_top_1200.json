@@ -1,27 +1,27 @@
 {
  "top": "rtu_top",
  "files": [
-  "build/eco1/src/rtl/rtu_pkg.sv",
-  "build/eco1/src/rtl/rtu_apb_regs.sv",
-  "build/eco1/src/rtl/rtu_bank_arbiter.sv",
-  "build/eco1/src/rtl/rtu_bank_ram.sv",
-  "build/eco1/src/rtl/rtu_clock_gate.sv",
-  "build/eco1/src/rtl/rtu_err_add.sv",
-  "build/eco1/src/rtl/rtu_err_flush.sv",
-  "build/eco1/src/rtl/rtu_err_product.sv",
-  "build/eco1/src/rtl/rtu_err_round.sv",
-  "build/eco1/src/rtl/rtu_err_scale.sv",
-  "build/eco1/src/rtl/rtu_err_tail.sv",
-  "build/eco1/src/rtl/rtu_fp32_add.sv",
-  "build/eco1/src/rtl/rtu_fp32_mul.sv",
-  "build/eco1/src/rtl/rtu_intake.sv",
-  "build/eco1/src/rtl/rtu_mbist.sv",
-  "build/eco1/src/rtl/rtu_merge.sv",
-  "build/eco1/src/rtl/rtu_operand.sv",
-  "build/eco1/src/rtl/rtu_reset_sync.sv",
-  "build/eco1/src/rtl/rtu_sync.sv",
-  "build/eco1/src/rtl/rtu_tile.sv",
-  "build/eco1/src/rtl/rtu_top.sv"
+  "build/eco2/src/rtl/rtu_pkg.sv",
+  "build/eco2/src/rtl/rtu_apb_regs.sv",
+  "build/eco2/src/rtl/rtu_bank_arbiter.sv",
+  "build/eco2/src/rtl/rtu_bank_ram.sv",
+  "build/eco2/src/rtl/rtu_clock_gate.sv",
+  "build/eco2/src/rtl/rtu_err_add.sv",
+  "build/eco2/src/rtl/rtu_err_flush.sv",
+  "build/eco2/src/rtl/rtu_err_product.sv",
+  "build/eco2/src/rtl/rtu_err_round.sv",
+  "build/eco2/src/rtl/rtu_err_scale.sv",
+  "build/eco2/src/rtl/rtu_err_tail.sv",
+  "build/eco2/src/rtl/rtu_fp32_add.sv",
+  "build/eco2/src/rtl/rtu_fp32_mul.sv",
+  "build/eco2/src/rtl/rtu_intake.sv",
+  "build/eco2/src/rtl/rtu_mbist.sv",
+  "build/eco2/src/rtl/rtu_merge.sv",
+  "build/eco2/src/rtl/rtu_operand.sv",
+  "build/eco2/src/rtl/rtu_reset_sync.sv",
+  "build/eco2/src/rtl/rtu_sync.sv",
+  "build/eco2/src/rtl/rtu_tile.sv",
+  "build/eco2/src/rtl/rtu_top.sv"
  ],
  "inc": [],
  "clocks": [
@@ -51,34 +51,34 @@
  "bench": {
   "top": "rtu_tb",
   "files": [
-   "build/eco1/src/tb/rtu_tb_model.sv",
-   "build/eco1/src/tb/rtu_tb.sv"
+   "build/eco2/src/tb/rtu_tb_model.sv",
+   "build/eco2/src/tb/rtu_tb.sv"
   ],
   "inc": [
-   "build/eco1/src/tb"
+   "build/eco2/src/tb"
   ],
   "data": [
-   "build/eco1/src/tests/cases/rtu_vectors.hex"
+   "build/eco2/src/tests/cases/rtu_vectors.hex"
   ],
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload +seed=1 +vectors=build/eco1/src/tests/cases/rtu_vectors.hex",
-   "+test=backpressure +seed=2 +vectors=build/eco1/src/tests/cases/rtu_vectors.hex",
-   "+test=meetings +seed=3 +vectors=build/eco1/src/tests/cases/rtu_vectors.hex",
-   "+test=special +seed=4 +vectors=build/eco1/src/tests/cases/rtu_vectors.hex",
-   "+test=reset +seed=5 +pclk_ns=9.973 +vectors=build/eco1/src/tests/cases/rtu_vectors.hex",
-   "+test=bist +seed=6 +vectors=build/eco1/src/tests/cases/rtu_vectors.hex",
-   "+test=bist_fault +seed=7 +bist_fault_bank=2 +bist_fault_bit=77 +vectors=build/eco1/src/tests/cases/rtu_vectors.hex",
-   "+test=short_reset +seed=8 +vectors=build/eco1/src/tests/cases/rtu_vectors.hex",
-   "+test=short_reset +seed=11 +pclk_ns=9.981 +pclk_phase_ns=7.7 +vectors=build/eco1/src/tests/cases/rtu_vectors.hex",
-   "+test=random +seed=9 +vectors=build/eco1/src/tests/cases/rtu_vectors.hex",
-   "+test=random +seed=10 +vectors=build/eco1/src/tests/cases/rtu_vectors.hex",
-   "+test=traffic +seed=12 +vectors=build/eco1/src/tests/cases/rtu_vectors.hex"
+   "+test=workload +seed=1 +vectors=build/eco2/src/tests/cases/rtu_vectors.hex",
+   "+test=backpressure +seed=2 +vectors=build/eco2/src/tests/cases/rtu_vectors.hex",
+   "+test=meetings +seed=3 +vectors=build/eco2/src/tests/cases/rtu_vectors.hex",
+   "+test=special +seed=4 +vectors=build/eco2/src/tests/cases/rtu_vectors.hex",
+   "+test=reset +seed=5 +pclk_ns=9.973 +vectors=build/eco2/src/tests/cases/rtu_vectors.hex",
+   "+test=bist +seed=6 +vectors=build/eco2/src/tests/cases/rtu_vectors.hex",
+   "+test=bist_fault +seed=7 +bist_fault_bank=2 +bist_fault_bit=77 +vectors=build/eco2/src/tests/cases/rtu_vectors.hex",
+   "+test=short_reset +seed=8 +vectors=build/eco2/src/tests/cases/rtu_vectors.hex",
+   "+test=short_reset +seed=11 +pclk_ns=9.981 +pclk_phase_ns=7.7 +vectors=build/eco2/src/tests/cases/rtu_vectors.hex",
+   "+test=random +seed=9 +vectors=build/eco2/src/tests/cases/rtu_vectors.hex",
+   "+test=random +seed=10 +vectors=build/eco2/src/tests/cases/rtu_vectors.hex",
+   "+test=traffic +seed=12 +vectors=build/eco2/src/tests/cases/rtu_vectors.hex"
   ]
  },
  "spec": "doc/spec.rst",
- "model": "build/eco1/src/model/rtu_model.py",
+ "model": "build/eco2/src/model/rtu_model.py",
  "macros": [
   "fakeram7_64x256",
   "rtu_tile"

@@ -19,8 +19,9 @@ proc tile_columns {} {
   return $result
 }
 
+# The repairs can take a clock inverter (CKINVDC) as a repeater too
 proc is_repeater {inst} {
-  regexp {^(BUF|INV)} [[$inst getMaster] getName]
+  regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]
 }
 
 proc output_iterm {inst} {
@@ -44,7 +45,7 @@ proc root_of {iterm} {
     if {$driver eq ""} { error "broadcast: [$net getName] has no driver" }
     set inst [$driver getInst]
     if {![is_repeater $inst]} { return [list $driver $inverters] }
-    if {[string match INV* [[$inst getMaster] getName]]} { incr inverters }
+    if {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} { incr inverters }
     set net [[$inst findITerm A] getNet]
   }
 }

@@ -1,7 +1,8 @@
-# Release 1.4: the 1.2 GHz grade of release 1.3. Both levels are implemented again from
-# the patched sources of release 1.3 (build/eco1/src, flow/eco1.mk) by the same stage
-# scripts, with the grade's settings (flow/rtu_tile_1200.cfg.tcl, flow/rtu_top_1200.cfg.tcl)
-# and constraints, in build folders of their own. The released levels stay as they are.
+# Release 1.4: the 1.2 GHz grade of release 1.3.1. Both levels are implemented again from
+# the patched sources of release 1.3.1 (build/eco2/src, flow/eco2.mk; the tile's files are
+# release 1.3's, build/eco1/src) by the same stage scripts, with the grade's settings
+# (flow/rtu_tile_1200.cfg.tcl, flow/rtu_top_1200.cfg.tcl) and constraints, in build
+# folders of their own. The released levels stay as they are.
 
 GRADE_TILE_DIR = build/rtu_tile_1200
 GRADE_TOP_DIR = build/rtu_top_1200
@@ -85,7 +86,7 @@ grade-tile-final: $(GRADE_TILE_DIR)/rtu_tile.gds $(GRADE_TILE_VIEWS)
 LAYOUT_VIEWS_rtu_top_1200 = $(GRADE_TILE_VIEWS)
 GRADE_TOP_MACRO_LIBS = $(GRADE_TILE_DIR)/views/rtu_tile_slow.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
 
-$(GRADE_TOP_DIR)/stamps/synth: $(ECO1_SRC)/applied $(GRADE_TOP_MACRO_LIBS) FORCE
+$(GRADE_TOP_DIR)/stamps/synth: $(ECO2_SRC)/applied $(GRADE_TOP_MACRO_LIBS) FORCE
 	@$(STAMP) $@ $(GRADE_TOP_RTL) $(GRADE_TOP_MACRO_LIBS) constraints/rtu_top_1200.func.sdc tools/synth.tcl flow/kit.tcl $(SIGNOFF_SDC)
 
 $(GRADE_TOP_DIR)/synth/synth.v: $(GRADE_TOP_DIR)/stamps/synth
@@ -132,7 +133,7 @@ GRADE_CHECKS = build/checks_1200
 GRADE_CHECK_VARS = CHECKS=$(GRADE_CHECKS) CHECK_GRADE=1200 TILE_DEF=$(GRADE_TILE_DIR)/13_eco.def TOP_DEF=$(GRADE_TOP_DIR)/13_eco.def \
 	TILE_LEF=$(GRADE_TILE_DIR)/views/rtu_tile.lef TILE_SIGNOFF=build/signoff/rtu_tile_1200 \
 	TOP_SIGNOFF=build/signoff/rtu_top_1200 IR_OUT=$(GRADE_CHECKS)/ir IR_TOP_CONFIG=signoff/rtu_top_1200.toml \
-	CHECK_KIT_LEFS="$(CHECK_KIT_LEFS) $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef" SOURCES=$(ECO1_SRC) \
+	CHECK_KIT_LEFS="$(CHECK_KIT_LEFS) $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef" SOURCES=$(ECO2_SRC) \
 	XCHECK_DESIGN=designs/rtu_top_1200.json XCHECK_TOP_NETLIST=$(GRADE_CHECKS)/netlist/rtu_top.v \
 	XCHECK_TILE_NETLIST=$(GRADE_CHECKS)/netlist/rtu_tile.v TILE_BENCH_OUT=build/tile_1200 \
 	EQUIV_LAYOUT=$(GRADE_TILE_DIR)/13_eco EQUIV_SOURCES="$(GRADE_TILE_RTL)" EQUIV_STAGES=$(GRADE_TILE_DIR)/synth/stages \

@@ -1,13 +1,13 @@
 # A buffer at each port that meets logic
 
-# A port whose net reaches a logic gate, other than a buffer or a register, gets a
-# buffer of its own: an input behind the port, an output between its driver and the
+# A port whose net reaches a logic gate, other than a buffer (a hold buffer included)
+# or a register, gets a buffer of its own: an input behind the port, an output between its driver and the
 # port. Later repairs may not take these out.
 proc meets_logic {net skip} {
   foreach iterm [$net getITerms] {
     if {$iterm eq $skip || [$iterm isOutputSignal]} continue
     set master [[$iterm getInst] getMaster]
-    if {![$master isSequential] && ![string match BUF* [$master getName]]} {
+    if {![$master isSequential] && ![regexp {^(BUF|HB)} [$master getName]]} {
       return 1
     }
   }
@@ -20,7 +20,7 @@ proc bare {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     incr loads
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
       return 0
     }
   }

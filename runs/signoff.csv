@@ -23,18 +23,18 @@ rtu_tile_1200,bench_latency_cycles,14
 rtu_tile_1200,bench_sustained_end_ns,2727.2
 rtu_tile_1200,bench_sustained_start_ns,478.1
 rtu_tile_1200,bench_transforms_per_cycle,1
-rtu_tile_1200,cell_area_um2,2747.06
+rtu_tile_1200,cell_area_um2,2668.53
 rtu_tile_1200,core_area_um2,4411.62
 rtu_tile_1200,die_area_um2,4777.28
 rtu_tile_1200,excepted_endpoints,0
 rtu_tile_1200,exceptions,4
-rtu_tile_1200,hold_slack_ns,0.012583
+rtu_tile_1200,hold_slack_ns,0.01159
 rtu_tile_1200,period_ns,0.833
-rtu_tile_1200,power_mw,11.8017
-rtu_tile_1200,setup_slack_ns,0.024269
+rtu_tile_1200,power_mw,11.3332
+rtu_tile_1200,setup_slack_ns,0.02876
 rtu_tile_1200,synth_cells,17329
 rtu_tile_1200,timed_endpoints,8792
-rtu_tile_1200,wire_length_um,83079.1
+rtu_tile_1200,wire_length_um,82085.5
 rtu_tile_eco1,bench_bist_cycles,1286
 rtu_tile_eco1,bench_cycles,4057
 rtu_tile_eco1,bench_latency_cycles,14
@@ -78,19 +78,19 @@ rtu_top_1200,bench_latency_cycles,14
 rtu_top_1200,bench_sustained_end_ns,2727.2
 rtu_top_1200,bench_sustained_start_ns,478.1
 rtu_top_1200,bench_transforms_per_cycle,1
-rtu_top_1200,cell_area_um2,5158.35
+rtu_top_1200,cell_area_um2,5021.42
 rtu_top_1200,core_area_um2,39336.8
 rtu_top_1200,die_area_um2,87359.3
 rtu_top_1200,excepted_endpoints,712
 rtu_top_1200,exceptions,18
-rtu_top_1200,hold_slack_ns,0.014263
+rtu_top_1200,hold_slack_ns,0.014863
 rtu_top_1200,max_delays_ns,10.833
 rtu_top_1200,period_ns,0.833
-rtu_top_1200,power_mw,169.703
-rtu_top_1200,setup_slack_ns,0.01411
-rtu_top_1200,synth_cells,20950
-rtu_top_1200,timed_endpoints,39874
-rtu_top_1200,wire_length_um,1.04448e+06
+rtu_top_1200,power_mw,165.298
+rtu_top_1200,setup_slack_ns,0.019141
+rtu_top_1200,synth_cells,20858
+rtu_top_1200,timed_endpoints,39876
+rtu_top_1200,wire_length_um,1.05826e+06
 rtu_top_eco1,bench_bist_cycles,1286
 rtu_top_eco1,bench_cycles,4057
 rtu_top_eco1,bench_latency_cycles,14
@@ -110,3 +110,22 @@ rtu_top_eco1,setup_slack_ns,0.027522
 rtu_top_eco1,synth_cells,20936
 rtu_top_eco1,timed_endpoints,39842
 rtu_top_eco1,wire_length_um,1.03719e+06
+rtu_top_eco2,bench_bist_cycles,1286
+rtu_top_eco2,bench_cycles,4057
+rtu_top_eco2,bench_latency_cycles,14
+rtu_top_eco2,bench_sustained_end_ns,2971.5
+rtu_top_eco2,bench_sustained_start_ns,517.2
+rtu_top_eco2,bench_transforms_per_cycle,1
+rtu_top_eco2,cell_area_um2,5006.82
+rtu_top_eco2,core_area_um2,39336.8
+rtu_top_eco2,die_area_um2,87359.3
+rtu_top_eco2,excepted_endpoints,712
+rtu_top_eco2,exceptions,18
+rtu_top_eco2,hold_slack_ns,0.012408
+rtu_top_eco2,max_delays_ns,10.909
+rtu_top_eco2,period_ns,0.909
+rtu_top_eco2,power_mw,151.712
+rtu_top_eco2,setup_slack_ns,0.027596
+rtu_top_eco2,synth_cells,20943
+rtu_top_eco2,timed_endpoints,39846
+rtu_top_eco2,wire_length_um,1.03787e+06

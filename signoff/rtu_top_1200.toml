@@ -27,7 +27,7 @@ load_ff = 5
 # Crossings between clk and pclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.confirm_q", "u_apb_regs.reset_notice_q", "u_apb_regs.snapshot_ack_q", "u_apb_regs.snapshot_request_q", "u_apb_regs.start_ack_q", "u_apb_regs.start_request_q", "u_mbist.done_q", "u_mbist.draining_q", "u_mbist.running_q"]
+from = ["u_apb_regs.confirm_q", "u_apb_regs.notice_raised_q", "u_apb_regs.snapshot_ack_q", "u_apb_regs.snapshot_request_q", "u_apb_regs.start_ack_q", "u_apb_regs.start_request_q", "u_mbist.done_q", "u_mbist.draining_q", "u_mbist.running_q"]
 reason = "request, acknowledge and BIST status flags, each through a two-flop synchronizer"
 
 [[crossing]]
