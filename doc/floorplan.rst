@@ -119,12 +119,12 @@ registers. Flat timing sees them. Both views take the register nearest that mean
 output's reference, and an output's required time at the slow corner counts from the
 reference's early arrival. On the release layout (SS) the numbers are:
 
-==================================  ==============  ============  ==============
-view                                mean arrival    reference     early arrival
-==================================  ==============  ============  ==============
-the flow and sign-off of the top    429.0 ps        top register  407.6 ps
-flat timing                         421.6 ps        tile register 389.6 ps
-==================================  ==============  ============  ==============
+==================================  ==============  =============  ==============
+view                                mean arrival    reference      early arrival
+==================================  ==============  =============  ==============
+the flow and sign-off of the top    429.0 ps        top register   407.6 ps
+flat timing                         421.6 ps        tile register  389.6 ps
+==================================  ==============  =============  ==============
 
 The means differ by 7.4 ps. A top register is reached by cells and wires that all take
 the 5% early derate, so its early arrival is 0.95 of its latency. The tile register that
@@ -519,7 +519,7 @@ across the banks and a VSS strap at each end of the operand gap.
 The 1.2 GHz grade
 -----------------
 
-Release 1.4 is a faster grade of release 1.3's function: the same patched RTL at
+Release 1.4 is a faster grade of release 1.3.1's function: the same patched RTL at
 833 ps, in the same outlines, with the same pins, pin order, macro places, channels and
 bump map. Both levels are built again by the same scripts with the grade's settings
 (``flow/rtu_tile_1200.cfg.tcl``, ``flow/rtu_top_1200.cfg.tcl``, which read the
@@ -569,17 +569,18 @@ flat top):
 =========================================  ==============  ======================
 where                                      SLVT cells      share
 =========================================  ==============  ======================
-tile, each of eight                        0               0% of 19,648
-top, on paths into ``u_intake``            387             1.2% of 32,729
-top, on paths into ``u_merge``             107             0.3%
+tile, each of eight                        0               0% of 18,939
+top, on paths into ``u_intake``            390             1.2% of 31,369
+top, on paths into ``u_merge``             53              0.2%
 top, the output gate's copies              20              0.1%
-top, all                                   514             1.6% of 32,729
-whole block                                514             0.3% of 189,913
+top, all                                   463             1.5% of 31,369
+whole block                                463             0.3% of 182,881
 =========================================  ==============  ======================
 
 Leakage that the plan costs (``make grade-leakage``: each SLVT cell swapped back to its
-LVT twin in the same session, on the routed top): 4.95 uW more at the typical corner, 0.9% of the top's 530 uW (most of which is the
-memories'), and 29.2 uW more at the slow corner, 4.4% of 659 uW. The fill step also puts
+LVT twin in the same session, on the routed top): 4.61 uW more at the typical corner,
+0.9% of the top's 531 uW (most of which is the memories'), and 27.4 uW more at the slow
+corner, 4.1% of 663 uW. The fill step also puts
 SLVT filler and decap cells in the top's gaps, since the level reads SLVT's views; the
 kit gives them no leakage, and they carry no logic.
 
@@ -607,7 +608,11 @@ fall between the M7 straps. M8, M9, the tile's grid and the bump map are the
 release's.
 
 The grade's hold repairs aim at 13 ps (tile) and 14 ps (top), since sign-off read each
-level's first routed layout just under +10 ps where the flow had aimed at 10.
+level's first routed layout just under +10 ps where the flow had aimed at 10. The
+tile's repairs may take the kit's delay cells (HB1xp67 to HB4xp67), which the kit's list
+bars with the other fractional-drive cells: with them the tile's hold takes 792 cells
+of 54 um2 where BUFx2 and BUFx4 took 1,450 of 128 um2 (run 29), and the area they save
+keeps the tile inside its utilization band below.
 
 Power and drop
 ~~~~~~~~~~~~~~
@@ -615,18 +620,18 @@ Power and drop
 =====  ==================  ==================  =================  ========
 level  peak power          VDD drop            VSS drop           share
 =====  ==================  ==================  =================  ========
-tile   11.80 mW (10.22)    0.143% (0.165%)     0.149% (0.155%)    0.4%
-top    169.7 mW (151.7)    1.22% (1.63%)       1.35% (1.68%)      2.0%
+tile   11.33 mW (10.22)    0.126% (0.165%)     0.114% (0.155%)    0.4%
+top    165.3 mW (151.7)    1.43% (1.63%)       1.28% (1.68%)      2.0%
 =====  ==================  ==================  =================  ========
 
-Release 1.3's figures in brackets. The tile draws 15% more: 9% from the period at the
-same activity per cycle, the rest from the larger cells and 1,563 more cells that
+Release 1.3's figures in brackets. The tile draws 11% more: 9% from the period at the
+same activity per cycle, the rest from the larger cells and 700 more cells that
 synthesis and repair took for the shorter period. At 1.25 times the grade's peak the own
-check reads the top at 1.56% on VDD and 1.48% on VSS, and the worst tile position at
-1.50% (``u_tile_3``, VDD: 0.49% in the tile and 1.01% in the top), against 3% (run 26).
+check reads the top at 1.82% on VDD and 1.56% on VSS, and the worst tile position at
+1.47% (``u_tile_3``, VDD: 0.50% in the tile and 0.97% in the top), against 3% (run 29).
 
-The tile's outline is the release's, so its cells fill more of it: 2,769 of 4,412 um2,
-62.8%, where release 1.3's tile fills 58.7%. That is 0.8 points outside the 58% +- 4
-band that the floorplan targets hold it to, and ``check-floorplan-targets`` fails on the
-grade's tile (run 26). The tile keeps +24 ps of setup at sign-off, which area recovery
-on its non-critical cells could trade for the 35 um2 needed; it was not tried.
+The tile's outline is the release's, so its cells fill more of it: 2,690 of 4,412 um2,
+61.0%, where release 1.3's tile fills 59.2%, inside the 58% +- 4 band that the
+floorplan targets hold it to (run 29). With buffers for hold it filled 62.8%, outside
+the band, and synthesis for 855 to 909 ps saved nothing once the repairs had closed the
+period.

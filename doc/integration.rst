@@ -413,8 +413,9 @@ release 1.3.1 to ``build/handoff_eco2``.
 Release 1.4: the 1.2 GHz grade
 ------------------------------
 
-Release 1.4 is a faster grade of release 1.3: the same function at 833 ps (1.2 GHz) at
-SS, 0.63 V, 100 C, built again from release 1.3's sources with the grade's settings.
+Release 1.4 is a faster grade of release 1.3.1: the same function at 833 ps (1.2 GHz)
+at SS, 0.63 V, 100 C, built again from release 1.3.1's sources with the grade's
+settings.
 The two grades share the die outline, every pin's place, layer and order, the macro
 places, the channels and the bump map, so the grade drops into the same place on the
 die and takes the same package; only the clock, the link budgets and the figures below
@@ -437,15 +438,13 @@ ports                neighbour            its share, 1.4 (1.3)    unit share, 1.
 ===================  ===================  ======================  ======================
 
 Clocks of the grade's top at sign-off (figures ``clock_arrival_*``, from the clock pin
-to the mean arrival at the top's registers), with release 1.3's in brackets. The tree
-is shorter at ``clk`` than in the grade's earlier layouts (465 ps at SS) since its
-spine took the denser M7 grid; the cause is not traced (run 26):
+to the mean arrival at the top's registers), with release 1.3's in brackets:
 
 =========  ==========  ===================  ===================  ===================
 clock      period      SS, 0.63 V           TT                   FF
 =========  ==========  ===================  ===================  ===================
-``clk``    833 ps      428.1 ps (389.4)     306.7 ps (290.2)     237.6 ps (233.9)
-``pclk``   10 ns       279.7 ps (239.3)     206.9 ps (180.9)     164.5 ps (147.3)
+``clk``    833 ps      365.2 ps (389.4)     277.2 ps (290.2)     227.4 ps (233.9)
+``pclk``   10 ns       202.9 ps (239.3)     153.3 ps (180.9)     125.6 ps (147.3)
 =========  ==========  ===================  ===================  ===================
 
 Power at the sustained stream (sign-off, typical corner, tiles and memories included)
@@ -454,18 +453,17 @@ and supply current at 0.7 V over the 18 VDD bumps:
 =============================  =====================  ==============  ================
 case                           power, 1.4 (1.3)       supply current  per VDD bump
 =============================  =====================  ==============  ================
-peak                           169.7 mW (151.7)       242.4 mA        13.5 mA
-1.25 times peak                212.1 mW (189.6)       303.0 mA        16.8 mA
+peak                           165.3 mW (151.7)       236.1 mA        13.1 mA
+1.25 times peak                206.6 mW (189.6)       295.2 mA        16.4 mA
 =============================  =====================  ==============  ================
 
 The rise comes from the clock (9% more cycles a second at the same activity per cycle),
-from larger and more cells in the tile (17,329 synthesized against 15,766; 11.80 mW
-against 10.22 a tile) and from the top's added hold buffers, clock-gate copies and SLVT
-cells (the top's own cells 40.9 mW against 36.6). Static drop at peak: tile 0.143% VDD
-and 0.149% VSS (share 0.4%), top 1.22% VDD and 1.35% VSS (share 2.0%), after the top's
-spine took M7 straps at twice the release's density. At 1.25 times peak the IR check
-gives the top 1.56% VDD and 1.48% VSS and the worst tile position 1.50% (``u_tile_3``,
-VDD), against 3% (run 26).
+from larger and more cells in the tile (17,329 synthesized against 15,766; 11.33 mW
+against 10.22 a tile) and from the top's clock-gate copies and SLVT cells. Static drop at
+peak: tile 0.126% VDD and 0.114% VSS (share 0.4%), top 1.43% VDD and 1.28% VSS (share
+2.0%), with the top's spine on M7 straps at twice the release's density. At 1.25 times
+peak the IR check gives the top 1.82% VDD and 1.56% VSS and the worst tile position
+1.47% (``u_tile_3``, VDD), against 3% (run 29).
 
 ``make handoff-grade`` writes the grade's views to ``build/handoff_1200``, with the same
 contents as the hand-off above (GDS, LEF, Liberty at each corner, netlist, SPEF, SDCs,
@@ -475,10 +473,8 @@ are 549, 550, 549 and 550 flops long, and the longest chain at the top holds 687
 Open items
 ----------
 
-- The 1.2 GHz grade's tile fills 62.8% of its outline, over the 58% +- 4 utilization
-  target of the floorplan, and why the grade's top tree came out 37 ps shorter with the
-  denser M7 grid was not traced (run 26). Release 1.4 is not released while the
-  utilization target is missed.
+- The 1.2 GHz grade's top met its setup target only once its M7 grid was made denser
+  for the supply, and why its tree then came out shorter was not traced (run 26).
 
 - The memories have typical views only, so paths through them and their power are
   estimates (see Memory views).

@@ -94,10 +94,18 @@ run   what                         stage         WNS ps  TNS ps  hold    overflo
 26    grade, flat timing           checks        +8.2    0       +12.6   n/a       n/a  n/a
 27    release run, grade tile      sign-off      +24.3   0       +12.6   n/a       0    2,769
 27    release run, grade top       sign-off      +14.1   0       +14.3   n/a       0    5,158
-28    release 1.3.1, ECO cones     14_eco2       +27.1   0       +1.2    0         0    n/a
-28    release 1.3.1, repair        15_eco        +27.1   0       +12.4   0         0    n/a
+28    release 1.3.1, ECO cones     14_eco2       +27.1   0       +1.2    n/a       0    n/a
+28    release 1.3.1, repair        15_eco        +27.1   0       +12.4   n/a       n/a  n/a
 28    release 1.3.1, top sign-off  sign-off      +27.6   0       +12.4   n/a       0    5,007
 28    release 1.3.1, flat timing   checks        +18.4   0       +11.2   n/a       n/a  n/a
+29    grade tile, synthesis 855    route         +15.8   0       +12.1   n/a       n/a  2,779
+29    grade tile, synthesis 870    route         +7.4    0       +11.4   n/a       n/a  2,785
+29    grade tile, synthesis 909    route         -6.9    -70.1   +12.6   n/a       n/a  2,664
+29    grade tile, delay cells      13_eco        +23.3   0       +11.1   n/a       n/a  2,690
+29    grade tile, delay cells      sign-off      +28.8   0       +11.6   n/a       0    2,669
+29    grade top, on release 1.3.1  13_eco        +20.4   0       +15.0   n/a       n/a  n/a
+29    grade top, on release 1.3.1  sign-off      +19.1   0       +14.9   n/a       0    5,021
+29    grade, flat timing           checks        +25.7   0       +11.6   n/a       n/a  n/a
 ====  ===========================  ============  ======  ======  ======  ========  ===  ============
 
 The WNS of run 01 is the synthesis tool's own estimate of the layout. The top's area
