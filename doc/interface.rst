@@ -131,10 +131,10 @@ reset alone)            output buffer are dropped, and the scoreboard is cleared
                         after ``rst_n`` rises. A reset that begins while ``STATUS``
                         still shows ``CORE_RESET`` for the one before is confirmed
                         only after ``CORE_RESET`` has read 0 at two ``pclk`` edges.
-                        The core then stays in it until ``CORE_RESET`` reads 1 again,
-                        at the sixth ``pclk`` edge after ``lh_ready`` rose from the
-                        one before, and the first transfer counts from that edge
-                        (about 60 ns after ``lh_ready`` rose, at ``pclk`` 10 ns).
+                        ``CORE_RESET`` reads 1 again from the sixth ``pclk`` edge
+                        after ``lh_ready`` rose from the one before, and the first
+                        transfer counts from that edge as above, so ``lh_ready``
+                        rises again about 60 ns after it rose (``pclk`` at 10 ns).
                         While ``presetn`` holds the APB side in reset, the core does
                         not wait for it, and only the sixth edge after ``rst_n``
                         rises applies. ``bt_ray`` and ``bt_err`` read zero from the
