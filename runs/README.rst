@@ -106,6 +106,9 @@ run   what                         stage         WNS ps  TNS ps  hold    overflo
 29    grade top, on release 1.3.1  13_eco        +20.4   0       +15.0   n/a       n/a  n/a
 29    grade top, on release 1.3.1  sign-off      +19.1   0       +14.9   n/a       0    5,021
 29    grade, flat timing           checks        +25.7   0       +11.6   n/a       n/a  n/a
+30    release run, ECO top 1.3.1   sign-off      +27.6   0       +12.4   n/a       0    5,007
+30    release run, grade tile      sign-off      +28.8   0       +11.6   n/a       0    2,669
+30    release run, grade top       sign-off      +19.1   0       +14.9   n/a       0    5,021
 ====  ===========================  ============  ======  ======  ======  ========  ===  ============
 
 The WNS of run 01 is the synthesis tool's own estimate of the layout. The top's area

@@ -20,9 +20,9 @@ cells with the SLVT ones in red (`rtu_tile_1200_slvt.png`, which has none, and
 
 ## Status
 
-**Release 1.4: a 1.2 GHz grade of release 1.3.1, the same function at 833 ps in the
-same outlines, pins and bump map, built again from release 1.3.1's sources with SLVT
-cells on the few cones that need them.** Its configurations
+**Release 1.4 is commit e30c3b2: a 1.2 GHz grade of release 1.3.1, the same function at
+833 ps in the same outlines, pins and bump map, built again from release 1.3.1's sources
+with SLVT cells on the few cones that need them.** Its configurations
 (`signoff/rtu_tile_1200.toml`, `signoff/rtu_top_1200.toml`), constraints, flow settings
 (`flow/rtu_tile_1200.cfg.tcl`, `flow/rtu_top_1200.cfg.tcl`, `flow/grade.mk`) and Vt plan
 (`flow/vt_plan.tcl`) build both levels with `make grade-final`. Both give **SIGNOFF
@@ -33,8 +33,12 @@ which brought its cells from 62.8% to 61.0% of the release's core (run 29). The 
 `runs/25-grade-trial.rst`; the Vt plan, the attempts and the top's denser M7 grid are
 `runs/26-grade-attempts.rst`; the delay cells and the rebuild on release 1.3.1 are
 `runs/29-grade-hold-cells.rst`, and the floorplan document has a section on the grade.
-The release run of `make signoff` on commit e30c3b2 is in progress; until it passes,
-release 1.4 is not released.
+In a fresh clone of commit e30c3b2, with an empty HOME and an empty build folder,
+`make signoff` (`SIGNOFF_PARALLEL=3 SIGNOFF_JOBS=5`) rebuilt every level with the DEFs
+signed off in the working tree byte for byte (releases 1.2 and 1.3 with their released
+DEFs), gave **SIGNOFF PASS with `--release` for all seven configurations**, every record
+check included, passed every own check of releases 1.3, 1.3.1 and 1.4 and wrote their
+hand-off views, in 2 hours 13 minutes (`runs/30-release-run.rst`).
 
 Targets of release 1.4 (release 1.3's figures from run 24, the grade's from run 29):
 
@@ -59,8 +63,8 @@ grade's final netlists; DRC and LVS pass at both levels. The top's setup target 
 missed in three attempts in run 26 (best +4.3 ps), and was met only once the top's grid
 was made denser for its supply, for a reason not traced.
 
-**Release 1.3.1 is release 1.3 with two clock-domain crossings of the APB registers
-mended**: a core reset that begins while `STATUS` still shows `CORE_RESET` for the one
+**Release 1.3.1 is commit e30c3b2: release 1.3 with two clock-domain crossings of the
+APB registers mended**: a core reset that begins while `STATUS` still shows `CORE_RESET` for the one
 before is now confirmed by the APB side before the core leaves it, and `BIST_DRAINING`
 and `BIST_RUNNING` cross as a Gray-coded pair, so that no start is accepted during a run
 that goes on after an APB reset (the interface document, Resets and STATUS). The patches
@@ -71,7 +75,9 @@ with every other cell held in place: 7 registers changed, one flop and 30 gates 
 release 1.3's. The new bench cases fail on release 1.3's RTL and pass on the patched
 RTL, and `make ci` now runs the unit benches of the APB registers (with plain
 synchronizers and with a stand-in that resolves a change one edge late) and of the spine.
-The record is `runs/28-release-1.3.1.rst`.
+The record is `runs/28-release-1.3.1.rst`, and its release run, the one of release 1.4
+above, gave `rtu_top_eco2` SIGNOFF PASS with `--release` and passed `make checks-eco2`
+and its hand-off (run 30).
 
 Targets of release 1.3.1 (sign-off with `--record` and `make checks-eco2` in the
 working tree, run 28; release 1.3's figures from run 24):
