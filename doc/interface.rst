@@ -127,18 +127,19 @@ reset alone)            output buffer are dropped, and the scoreboard is cleared
                         and ``dsp_ready`` rise one ``clk`` edge after the core leaves
                         reset. The first transfer can be at the later of the fifth
                         ``clk`` edge after the first ``pclk`` edge at which
-                        ``STATUS`` shows ``CORE_RESET`` and the sixth ``clk`` edge
+                        ``STATUS`` shows ``CORE_RESET`` and the fifth ``clk`` edge
                         after ``rst_n`` rises. A reset that begins while ``STATUS``
                         still shows ``CORE_RESET`` for the one before is confirmed
                         only after ``CORE_RESET`` has read 0 at two ``pclk`` edges.
                         ``CORE_RESET`` reads 1 again from the sixth ``pclk`` edge
-                        after ``lh_ready`` rose from the one before, and the first
-                        transfer counts from that edge as above, so ``lh_ready``
-                        rises again about 60 ns after it rose (``pclk`` at 10 ns).
-                        While ``presetn`` holds the APB side in reset, the core does
-                        not wait for it, and only the sixth edge after ``rst_n``
-                        rises applies. ``bt_ray`` and ``bt_err`` read zero from the
-                        end of the reset until the first output.
+                        after the core left the one before, the ``clk`` edge before
+                        ``lh_ready`` rose or would have risen, and the first transfer
+                        counts from that edge as above, so ``lh_ready`` rises again
+                        about 60 ns after it rose (``pclk`` at 10 ns). While
+                        ``presetn`` holds the APB side in reset, the core does not
+                        wait for it, and the first transfer can be at the sixth
+                        ``clk`` edge after ``rst_n`` rises. ``bt_ray`` and ``bt_err``
+                        read zero from the end of the reset until the first output.
 ``presetn`` low (APB    Registers return to their defaults. An access whose
 reset alone)            ``apb_pready`` is high at the first ``pclk`` edge of the
                         reset completes there, and its write took effect before the
