@@ -8,8 +8,11 @@ SHELL := /bin/bash
 include flow/flow.mk
 include checks/checks.mk
 include flow/eco1.mk
+include flow/top_eco.mk
 include flow/eco2.mk
+include flow/eco3.mk
 include flow/grade.mk
+include flow/grade_eco3.mk
 
 SIGNOFF_JOBS ?= 8
 
@@ -23,11 +26,14 @@ help:
 	@echo "make flow-top    the top through placement; top-route, top-eco, top-final after it"
 	@echo "make checks      the project's own checks beside sign-off (make -k)"
 	@echo "make signoff     every level from a clean checkout: release 1.2, its ECO (release 1.3), the"
-	@echo "                 ECO of its top (release 1.3.1) and the 1.2 GHz grade (release 1.4), sign-off"
-	@echo "                 of all seven, own checks and hand-off views of releases 1.3, 1.3.1 and the grade"
+	@echo "                 ECOs of its top (releases 1.3.1 and 1.3.2), the 1.2 GHz grade (release 1.4)"
+	@echo "                 and its ECO (release 1.4.1), sign-off of all nine, own checks and hand-off"
+	@echo "                 views of releases 1.3, 1.3.1, 1.3.2, 1.4 and 1.4.1"
 	@echo "make unit-benches the unit benches of the APB registers and of the spine"
 	@echo "make eco1-final  the ECO of release 1.3 on the routed tile, and the top with it (flow/eco1.mk)"
 	@echo "make eco2-final  the ECO of release 1.3.1 on the routed top of release 1.3 (flow/eco2.mk)"
+	@echo "make eco3-final  the ECO of release 1.3.2 on the routed top of release 1.3.1 (flow/eco3.mk)"
+	@echo "make 1200_eco3-final  the same ECO on the grade's routed top, release 1.4.1 (flow/grade_eco3.mk)"
 	@echo "make grade-final both levels of the 1.2 GHz grade to GDS (flow/grade.mk)"
 	@echo "make handoff     views for integration from the signed-off top (build/handoff)"
 	@echo "make doc-images  the layout pictures of the documents"
@@ -55,33 +61,41 @@ ci: model-test
 	signoff run signoff/rtu_top_eco1.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_eco1_top
 	$(MAKE) eco2-src
 	signoff run signoff/rtu_top_eco2.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_eco2_top
+	$(MAKE) eco3-src
+	signoff run signoff/rtu_top_eco3.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_eco3_top
 	$(MAKE) unit-benches
 	$(MAKE) ci-flow
 	$(MAKE) equiv-tile
 	$(MAKE) tile-bench
 	$(MAKE) early
 	$(MAKE) grade-early
-	@echo "ci: 11 passed, 0 failed"
+	@echo "ci: 12 passed, 0 failed"
 
-# Every level of release 1.2 to GDS, its ECO (release 1.3), the ECO of its top (release
-# 1.3.1) and the 1.2 GHz grade (release 1.4), then sign-off of the tile and the top of
-# each, then the own checks and the hand-off views of releases 1.3, 1.3.1 and the grade.
+# Every level of release 1.2 to GDS, its ECO (release 1.3), the ECOs of its top (releases
+# 1.3.1 and 1.3.2), the 1.2 GHz grade (release 1.4) and its ECO (release 1.4.1), then
+# sign-off of the tile and the top of each, then the own checks and the hand-off views of
+# releases 1.3, 1.3.1, 1.3.2, 1.4 and 1.4.1.
 # A release run: nothing may be open, and the figures must match runs/signoff.csv.
 # SIGNOFF_PARALLEL sign-off runs go side by side, each on SIGNOFF_JOBS threads; the top
 # of release 1.3 starts from what sign-off of release 1.2's top wrote out, so it follows
 # that run.
 SIGNOFF_BARS ?= --release
 SIGNOFF_PARALLEL ?= 1
-SIGNOFF_CONFIGS = rtu_tile rtu_top rtu_tile_eco1 rtu_top_eco1 rtu_top_eco2 rtu_tile_1200 rtu_top_1200
+SIGNOFF_CONFIGS = rtu_tile rtu_top rtu_tile_eco1 rtu_top_eco1 rtu_top_eco2 rtu_top_eco3 rtu_tile_1200 rtu_top_1200 \
+	rtu_top_1200_eco3
 .PHONY: signoff signoff-runs $(addprefix signoff-,$(SIGNOFF_CONFIGS))
-signoff: tile-final top-final eco1-final eco2-final grade-final
+signoff: tile-final top-final eco1-final eco2-final eco3-final grade-final 1200_eco3-final
 	$(MAKE) -j $(SIGNOFF_PARALLEL) signoff-runs
 	$(MAKE) -k checks-eco1
 	$(MAKE) handoff-eco1
 	$(MAKE) -k checks-eco2
 	$(MAKE) handoff-eco2
+	$(MAKE) -k checks-eco3
+	$(MAKE) handoff-eco3
 	$(MAKE) -k checks-grade
 	$(MAKE) handoff-grade
+	$(MAKE) -k checks-1200_eco3
+	$(MAKE) handoff-1200_eco3
 
 signoff-runs: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 # A top's sign-off reads its tile's own run (levels) when it starts, so each top follows
@@ -89,7 +103,9 @@ signoff-runs: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 signoff-rtu_top: signoff-rtu_tile
 signoff-rtu_top_eco1: signoff-rtu_top signoff-rtu_tile_eco1
 signoff-rtu_top_eco2: signoff-rtu_tile_eco1
+signoff-rtu_top_eco3: signoff-rtu_tile_eco1
 signoff-rtu_top_1200: signoff-rtu_tile_1200
+signoff-rtu_top_1200_eco3: signoff-rtu_tile_1200
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out build/signoff/$* > build/signoff_$*.log 2>&1; \
 	status=$$?; tail -n 3 build/signoff_$*.log; exit $$status

@@ -227,13 +227,29 @@ census: $(CHECKS)/netlist/rtu_top.v
 	@python3 checks/census.py $< $(CHECK_KIT_LEFS) $(TILE_LEF) --power $(TOP_SIGNOFF)/power/instances.tsv \
 	  --out $(CHECKS)/census.tsv
 
-# Unit benches on the sources of release 1.3.1: the APB registers with plain synchronizers
+# Unit benches on the sources of release 1.3.2: the APB registers with plain synchronizers
 # and with a stand-in whose first stage takes a change at the first or the second edge,
 # and the spine
-UNIT_SOURCES ?= $(ECO2_SRC)
+UNIT_SOURCES ?= $(ECO3_SRC)
 UNIT_OUT ?= build/unit
 .PHONY: unit-benches
-unit-benches: eco2-src
+unit-benches: eco3-src
 	SOURCES=$(UNIT_SOURCES) $(UNIT_BENCH_RUN) rtu_apb_tb tb/rtu_apb_tb.f $(UNIT_OUT)/apb
 	SOURCES=$(UNIT_SOURCES) $(UNIT_BENCH_RUN) rtu_apb_tb tb/rtu_apb_tb_jitter.f $(UNIT_OUT)/apb_jitter
 	SOURCES=$(UNIT_SOURCES) $(UNIT_BENCH_RUN) rtu_spine_tb tb/rtu_spine_tb.f $(UNIT_OUT)/spine
+
+# The APB unit bench of release 1.3.2, with the stand-in's file list, on the RTL of release
+# 1.3.1, run for the record (runs/31): it must end with its summary and fail on the BIST
+# phase that STATUS shows, else this target fails.
+PHASE_RELEASED = build/unit_phase_released
+.PHONY: phase-bench-released
+phase-bench-released: eco2-src eco3-src
+	rm -rf $(PHASE_RELEASED) && mkdir -p $(PHASE_RELEASED)/src
+	cp -r $(ECO2_SRC)/rtl $(ECO3_SRC)/tb $(PHASE_RELEASED)/src/
+	@SOURCES=$(PHASE_RELEASED)/src $(UNIT_BENCH_RUN) rtu_apb_tb tb/rtu_apb_tb_jitter.f $(PHASE_RELEASED) \
+	  > $(PHASE_RELEASED)/result.txt 2>&1; cat $(PHASE_RELEASED)/result.txt; \
+	grep -q "FAIL, apb: [0-9]* passed, [1-9][0-9]* failed" $(PHASE_RELEASED)/result.txt \
+	  || { echo "phase-bench-released: FAIL, the bench did not fail with its summary"; exit 1; }; \
+	grep "ERROR: core resets in the first march element" $(PHASE_RELEASED)/rtu_apb_tb_jitter.log \
+	  || { echo "phase-bench-released: FAIL, no case of a core reset in the first march element failed"; exit 1; }; \
+	echo "phase-bench-released: pass, release 1.3.1's RTL fails the cases of release 1.3.2"

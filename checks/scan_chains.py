@@ -8,7 +8,8 @@ import netlist
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7")
-INVERTER = re.compile(r"^INVx\w*_ASAP7")
+# The repairs also take the kit's clock inverters (CKINVDC) as plain inverters on data nets.
+INVERTER = re.compile(r"^(INVx|CKINVDCx)\w*_ASAP7")
 CLOCK_GATE = re.compile(r"^ICGx\w*_ASAP7")
 # A lock-up latch passes the bit on half a cycle after the flop ahead of it has taken it,
 # so it adds no stage. Only a latch transparent while the clock is low (DLL) does that

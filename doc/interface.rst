@@ -226,10 +226,15 @@ bits   field               reset  meaning
 ``BIST_DRAINING`` and ``BIST_RUNNING`` show the core as it is, also during a run that
 goes on after an APB reset, and never read 1 together. The core's two phase flags cross
 to ``pclk`` as a Gray code, so a run passes from draining to running to its end with only
-one of them changing at a time and ``BIST_IDLE`` stays 0 throughout. A core reset that
-ends a run in its first 256 cycles on the banks clears both flags at once, and can then
-show ``BIST_DRAINING`` at one ``pclk`` edge where a synchronizer resolves late. ``BIST_DONE`` and ``BIST_ABORTED`` describe only a run that was
-started over APB since the last APB reset, and they stay until the next accepted start.
+one of them changing at a time and ``BIST_IDLE`` stays 0 throughout. A core reset clears
+both flags at the ``clk`` edge at which the APB side's notice of the reset rises; where a
+synchronizer takes the flags' fall one ``pclk`` edge before the notice, ``STATUS`` shows
+the phase of the edge before at that edge. So ``STATUS`` shows only phases that the core
+was in, in their order: once a run has shown ``BIST_RUNNING``, ``BIST_DRAINING`` stays 0
+until the run has ended, however it ends; ``BIST_IDLE`` reads 1 in a run only together
+with ``CORE_RESET``; and no phase is shown while ``CORE_RESET`` reads 1. ``BIST_DONE`` and
+``BIST_ABORTED`` describe only a run that was started over APB since the last APB reset,
+and they stay until the next accepted start.
 A bank passes when ``BIST_DONE`` is 1 and its ``BIST_FAIL`` bit is 0.
 
 Counters (0x010 to 0x020)

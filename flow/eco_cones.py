@@ -219,13 +219,19 @@ def main():
 
     # ECO_BIAS holds leaves (a port, or a register's plain name and output pin) at a value
     # in the first half of the first group, so that a change that needs them all at once
-    # shows: "apb_psel=1 u_apb_regs.pready_q:QN=1"
-    bias = {}
-    for item in os.environ.get("ECO_BIAS", "").split():
-        leaf, level = item.rsplit("=", 1)
-        bias[leaf] = int(level)
+    # shows: "apb_psel=1 u_apb_regs.pready_q:QN=1". A second set after a ';' takes the
+    # second half of that group.
+    sets = [items.split() for items in os.environ.get("ECO_BIAS", "").split(";")]
+    if len(sets) > 2:
+        sys.exit("eco_cones: ECO_BIAS has more than two sets")
     half = (1 << (GROUP // 2)) - 1
-    shift = 4 * GROUP
+    biases = []
+    for index, items in enumerate(sets):
+        bias = {}
+        for item in items:
+            leaf, level = item.rsplit("=", 1)
+            bias[leaf] = int(level)
+        biases.append((4 * GROUP + index * (GROUP // 2), bias))
     biased = set()
     for design in (released, patched):
         leaves = leaves_of(design)
@@ -242,14 +248,16 @@ def main():
             else:
                 words[net] = random_word(random.Random(f"{SEED}:{key}"))
             leaf = key[5:] if key.startswith("port:") else f"{plain(key.rsplit(':', 1)[0])}:{key.rsplit(':', 1)[1]}"
-            if leaf in bias:
-                words[net] = words[net] & ~(half << shift) | ((half << shift) if bias[leaf] else 0)
-                biased.add(leaf)
+            for shift, bias in biases:
+                if leaf in bias:
+                    words[net] = words[net] & ~(half << shift) | ((half << shift) if bias[leaf] else 0)
+                    biased.add(leaf)
         value = simulate(design, table, words, unknown[id(design)])
         evaluate[id(design)] = value
         values[id(design)] = {name: value(design.cells[name][1]["D"]) for name in design.registers()}
-    if set(bias) - biased:
-        sys.exit(f"eco_cones: ECO_BIAS names no leaf: {sorted(set(bias) - biased)[:5]}")
+    named = {leaf for _, bias in biases for leaf in bias}
+    if named - biased:
+        sys.exit(f"eco_cones: ECO_BIAS names no leaf: {sorted(named - biased)[:5]}")
     before = values[id(released)]
     after = values[id(patched)]
     layout_name = {plain(name): name for name in before}
@@ -359,7 +367,7 @@ def main():
         classes[re.sub(r"x\w*_ASAP7_75t_\w$", "", master)] += 1
     with open(report_path, "w") as report:
         report.write(f"vectors {5 * GROUP}\n")
-        report.write(f"registers changed {len(changed)}, added {len(added)}, left out behind unsimulated nets {len(left_out)}, leaves biased {len(bias)}\n")
+        report.write(f"registers changed {len(changed)}, added {len(added)}, left out behind unsimulated nets {len(left_out)}, leaves biased {sum(len(bias) for _, bias in biases)}\n")
         for name, old in changed_pairs:
             report.write(f"changed {old}\n")
         for name in added:

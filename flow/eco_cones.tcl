@@ -8,9 +8,12 @@ set reports [file dirname $stage_out]/reports
 file mkdir $reports
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Every cell of the start, fillers aside, with its place
+# Every cell of the start, fillers aside, with its place. A layout from an earlier ECO
+# holds all its cells as not to be touched (see the end), which this ECO's own edits
+# lift; the end holds every cell of the start again.
 set start {}
 foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
   if {![[$inst getMaster] isFiller]} {
     dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
