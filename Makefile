@@ -64,12 +64,14 @@ ci: model-test
 	$(MAKE) eco3-src
 	signoff run signoff/rtu_top_eco3.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_eco3_top
 	$(MAKE) unit-benches
+	$(MAKE) phase-bench-released
+	$(MAKE) phase-mutants
 	$(MAKE) ci-flow
 	$(MAKE) equiv-tile
 	$(MAKE) tile-bench
 	$(MAKE) early
 	$(MAKE) grade-early
-	@echo "ci: 12 passed, 0 failed"
+	@echo "ci: 14 passed, 0 failed"
 
 # Every level of release 1.2 to GDS, its ECO (release 1.3), the ECOs of its top (releases
 # 1.3.1 and 1.3.2), the 1.2 GHz grade (release 1.4) and its ECO (release 1.4.1), then

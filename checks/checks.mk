@@ -253,3 +253,32 @@ phase-bench-released: eco2-src eco3-src
 	grep "ERROR: core resets in the first march element" $(PHASE_RELEASED)/rtu_apb_tb_jitter.log \
 	  || { echo "phase-bench-released: FAIL, no case of a core reset in the first march element failed"; exit 1; }; \
 	echo "phase-bench-released: pass, release 1.3.1's RTL fails the cases of release 1.3.2"
+
+# Sign-off's mutant draw on release 1.3.2 leaves four survivors in the logic that holds a
+# phase flag's fall (runs/31): with the RTL's synchronizers, which take every change at
+# the first edge, none of it acts. Each is put into a copy of release 1.3.2's sources here,
+# and the APB unit bench with the late-resolving stand-in must fail on it.
+PHASE_MUTANTS = build/phase_mutants
+PHASE_MUTANT_EDITS = \
+	m2:'/assign\|draining_shown/s/phase_before_q\[1\]/1'"'"'b0/g' \
+	m102:'/assign running_held/s/!running_sync/1'"'"'b1/' \
+	m107:'/hold_off_q <= /s/!apb_live_q/1'"'"'b1/' \
+	m109:'/assign running_held/s/!running_sync/1'"'"'b0/'
+.PHONY: phase-mutants
+phase-mutants: eco3-src
+	@status=0; \
+	for edit in $(PHASE_MUTANT_EDITS); do \
+	  name=$${edit%%:*}; work=$(PHASE_MUTANTS)/$$name; \
+	  rm -rf $$work && mkdir -p $$work/src && cp -r $(ECO3_SRC)/rtl $(ECO3_SRC)/tb $$work/src/; \
+	  sed -i "$${edit#*:}" $$work/src/rtl/rtu_apb_regs.sv; \
+	  if cmp -s $(ECO3_SRC)/rtl/rtu_apb_regs.sv $$work/src/rtl/rtu_apb_regs.sv; then \
+	    echo "phase-mutants: FAIL, $$name changes nothing"; status=1; continue; \
+	  fi; \
+	  SOURCES=$$work/src $(UNIT_BENCH_RUN) rtu_apb_tb tb/rtu_apb_tb_jitter.f $$work > $$work/result.txt 2>&1; \
+	  if grep -q "FAIL, apb: [0-9]* passed, [1-9][0-9]* failed" $$work/result.txt; then \
+	    echo "phase-mutants: $$name killed, $$(grep -o 'apb: [0-9]* passed, [0-9]* failed' $$work/result.txt)"; \
+	  else \
+	    echo "phase-mutants: FAIL, $$name survives: $$(cat $$work/result.txt)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -91,6 +91,25 @@ rtu_top_1200,setup_slack_ns,0.019141
 rtu_top_1200,synth_cells,20858
 rtu_top_1200,timed_endpoints,39876
 rtu_top_1200,wire_length_um,1.05826e+06
+rtu_top_1200_eco3,bench_bist_cycles,1286
+rtu_top_1200_eco3,bench_cycles,4116
+rtu_top_1200_eco3,bench_latency_cycles,14
+rtu_top_1200_eco3,bench_sustained_end_ns,2727.2
+rtu_top_1200_eco3,bench_sustained_start_ns,478.1
+rtu_top_1200_eco3,bench_transforms_per_cycle,1
+rtu_top_1200_eco3,cell_area_um2,5025.29
+rtu_top_1200_eco3,core_area_um2,39336.8
+rtu_top_1200_eco3,die_area_um2,87359.3
+rtu_top_1200_eco3,excepted_endpoints,712
+rtu_top_1200_eco3,exceptions,18
+rtu_top_1200_eco3,hold_slack_ns,0.014863
+rtu_top_1200_eco3,max_delays_ns,10.833
+rtu_top_1200_eco3,period_ns,0.833
+rtu_top_1200_eco3,power_mw,165.298
+rtu_top_1200_eco3,setup_slack_ns,0.019159
+rtu_top_1200_eco3,synth_cells,20895
+rtu_top_1200_eco3,timed_endpoints,39888
+rtu_top_1200_eco3,wire_length_um,1.05929e+06
 rtu_top_eco1,bench_bist_cycles,1286
 rtu_top_eco1,bench_cycles,4057
 rtu_top_eco1,bench_latency_cycles,14
@@ -129,3 +148,22 @@ rtu_top_eco2,setup_slack_ns,0.027596
 rtu_top_eco2,synth_cells,20943
 rtu_top_eco2,timed_endpoints,39846
 rtu_top_eco2,wire_length_um,1.03787e+06
+rtu_top_eco3,bench_bist_cycles,1286
+rtu_top_eco3,bench_cycles,4057
+rtu_top_eco3,bench_latency_cycles,14
+rtu_top_eco3,bench_sustained_end_ns,2971.5
+rtu_top_eco3,bench_sustained_start_ns,517.2
+rtu_top_eco3,bench_transforms_per_cycle,1
+rtu_top_eco3,cell_area_um2,5010.3
+rtu_top_eco3,core_area_um2,39336.8
+rtu_top_eco3,die_area_um2,87359.3
+rtu_top_eco3,excepted_endpoints,712
+rtu_top_eco3,exceptions,18
+rtu_top_eco3,hold_slack_ns,0.012404
+rtu_top_eco3,max_delays_ns,10.909
+rtu_top_eco3,period_ns,0.909
+rtu_top_eco3,power_mw,151.71
+rtu_top_eco3,setup_slack_ns,0.027655
+rtu_top_eco3,synth_cells,20889
+rtu_top_eco3,timed_endpoints,39858
+rtu_top_eco3,wire_length_um,1.03903e+06
