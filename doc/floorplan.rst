@@ -525,7 +525,9 @@ bump map. Both levels are built again by the same scripts with the grade's setti
 (``flow/rtu_tile_1200.cfg.tcl``, ``flow/rtu_top_1200.cfg.tcl``, which read the
 release's and change only what is listed here), in build folders of their own
 (``make grade-final``). The grade's tile LEF is compared with the release's byte for
-byte by the build.
+byte by the build. Release 1.4.1 is release 1.4's routed top with release 1.3.2's
+functional ECO (``flow/grade_eco3.mk``), which moves no cell, so its floorplan is
+release 1.4's.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -410,12 +410,33 @@ gates and three hold buffers, and removes 17 cells of the old cones. The top's p
 outline, grid and clock tree are unchanged. ``make handoff-eco2`` writes the views of
 release 1.3.1 to ``build/handoff_eco2``.
 
-Release 1.4: the 1.2 GHz grade
-------------------------------
+Release 1.3.2
+-------------
+
+Release 1.3.2 changes how ``STATUS`` shows the BIST phase around a core reset (the
+interface document, STATUS): ``STATUS`` now shows only phases that the core was in, in
+their order, also where a synchronizer resolves late, so software that polls for
+``BIST_RUNNING`` and then ``BIST_DONE`` or ``BIST_ABORTED`` never reads the run back in
+``BIST_DRAINING``, and no start is accepted in a run that an APB reset hid. The ports,
+their timing, latency and throughput are release 1.3.1's, and so are the tiles.
+
+The change is a functional ECO on release 1.3.1's routed top: the patched cones of the
+APB registers' status go in with every other cell held in place. It adds three flops,
+which join the top's ``pclk`` chain (215 flops), and 99 gates, and removes 67 gates of
+the old cones. The top's pins, outline, grid and clock tree are unchanged, and its
+sign-off figures are release 1.3.1's within 0.1 ps (runs/31). ``make handoff-eco3``
+writes the views of release 1.3.2 to ``build/handoff_eco3``.
+
+Releases 1.4 and 1.4.1: the 1.2 GHz grade
+-----------------------------------------
 
 Release 1.4 is a faster grade of release 1.3.1: the same function at 833 ps (1.2 GHz)
 at SS, 0.63 V, 100 C, built again from release 1.3.1's sources with the grade's
-settings.
+settings. Release 1.4.1 is release 1.4's routed top with release 1.3.2's functional ECO
+(three flops, 94 gates added, 56 removed, no cell moved) and release 1.4's tile; it
+carries the mend of release 1.3.2, and the figures of this section hold for it as
+measured on release 1.4 (runs/31 gives both). ``make handoff-1200_eco3`` writes its
+views to ``build/handoff_1200_eco3``.
 The two grades share the die outline, every pin's place, layer and order, the macro
 places, the channels and the bump map, so the grade drops into the same place on the
 die and takes the same package; only the clock, the link budgets and the figures below

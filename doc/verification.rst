@@ -438,15 +438,16 @@ after the second fall, and a ``STATUS`` read that takes effect at the sixth ``pc
 edge after it must show ``CORE_RESET``.
 
 Two unit benches check the APB side's crossings and the spine alone, and ``make ci``
-runs them with ``make unit-benches``:
+runs them with ``make unit-benches``, on release 1.3.2's sources (counts of that
+release):
 
 =======================================  ============================================  ======
 bench and file list                      what it does                                  checks
 =======================================  ============================================  ======
-``rtu_apb_tb``, ``tb/rtu_apb_tb.f``      the registers, the BIST and both resets       2,256
+``rtu_apb_tb``, ``tb/rtu_apb_tb.f``      the registers, the BIST and both resets       5,771
                                          against a model of the spine, with the
                                          two-flop synchronizers
-``rtu_apb_tb``,                          the same with ``tb/rtu_sync_jitter.sv``,      2,256
+``rtu_apb_tb``,                          the same with ``tb/rtu_sync_jitter.sv``,      5,771
 ``tb/rtu_apb_tb_jitter.f``               whose first stage takes each changed bit
                                          at the first or the second edge at random
 ``rtu_spine_tb``, ``tb/rtu_spine_tb.f``  the whole top with the memory model and       11
@@ -474,6 +475,60 @@ passes (runs/28).
 ``make checks-eco2`` runs the own checks on the design of release 1.3.1, with release
 1.3's tile and the ECO top, and compares the top's ``[frozen]`` exceptions with what the
 ECO removed and added (``make eco2-frozen``).
+
+Release 1.3.2
+-------------
+
+Release 1.3.2 changes how ``STATUS`` shows the BIST phase around a core reset (the
+interface document, STATUS). ``eco/phase_bench.patch`` changes the copy of the APB bench
+in ``build/eco3/src`` after release 1.3.1's patches:
+
+- A watch of ``STATUS`` at every ``pclk`` edge at which a read can take effect, through
+  every test: once a run has shown ``BIST_RUNNING``, ``BIST_DRAINING`` must not come back
+  until a reading shows neither, across an APB reset too, and no reading may show a
+  phase together with ``CORE_RESET``.
+- 700 trials of a core reset, ``rst_n`` low for 0.5 to 3 ns, while both phase flags may
+  be up. 300 with no traffic, 4 to 200 ``clk`` cycles and a random fraction after the
+  running flag rose. 200 the same in a run that an APB reset hid while it drained behind
+  a stalled output, where ``BIST_IDLE`` must not read 1 before ``CORE_RESET`` does,
+  since only the phase then keeps it at 0. 200 with an APB reset after ``STATUS`` has
+  shown ``BIST_RUNNING`` and the core reset 5 to 25 ns after the ``pclk`` edge at which
+  ``presetn`` fell for 1 ns, so that it comes around the APB side's return. Every trial
+  ends with the run reported aborted, or not reported where an APB reset hid it, and
+  with one BIST start.
+
+================================================  ==========================================
+RTL, APB bench with the stand-in's file list      result (runs/31)
+================================================  ==========================================
+release 1.3.2, seeds 1, 2 and 3                   5,771 passed, 0 failed each
+release 1.3.1 (``make phase-bench-released``)     5,762 passed, 9 failed: ``BIST_DRAINING``
+                                                  after ``BIST_RUNNING`` at 25, 16 and 28
+                                                  ``pclk`` edges in the three kinds of
+                                                  trial, a phase with ``CORE_RESET`` at 83,
+                                                  59 and 31, ``BIST_IDLE`` before
+                                                  ``CORE_RESET`` at 43 in hidden runs
+release 1.3.2 with its status synchronizer        fails in the trials around the APB side's
+cleared by the APB reset, as in release 1.3.1     return: ``BIST_DRAINING`` after
+                                                  ``BIST_RUNNING`` at 46 edges
+release 1.3.2 without the hold of a fall that     fails in hidden runs: ``BIST_IDLE`` before
+only a reset makes                                ``CORE_RESET`` at 43 edges
+================================================  ==========================================
+
+The last two rows were copies of the patched RTL with one part of the mend taken out,
+run once for the record and not kept. With the plain synchronizers every RTL above
+passes, as the cases need a first stage that resolves late. The top's bench passes on
+release 1.3.2's RTL at sign-off and in ``make ci``.
+
+Sign-off's mutant draw on release 1.3.2 passes its bars and leaves four survivors in the
+logic that holds a phase flag's fall, which sign-off's bench, with the RTL's
+synchronizers, never sets acting. ``make phase-mutants`` puts each into a copy of the
+sources, and the APB bench with the stand-in kills all four (runs/31). ``make ci`` runs
+it and ``make phase-bench-released``.
+
+``make checks-eco3`` runs the own checks on the design of release 1.3.2, with release
+1.3's tile and the ECO top, and compares the top's ``[frozen]`` exceptions with what the
+ECO removed and added (``make eco3-frozen``). ``make checks-1200_eco3`` does the same for
+release 1.4.1, the grade's top with the same ECO.
 
 What is not checked
 -------------------

@@ -109,6 +109,14 @@ run   what                         stage         WNS ps  TNS ps  hold    overflo
 30    release run, ECO top 1.3.1   sign-off      +27.6   0       +12.4   n/a       0    5,007
 30    release run, grade tile      sign-off      +28.8   0       +11.6   n/a       0    2,669
 30    release run, grade top       sign-off      +19.1   0       +14.9   n/a       0    5,021
+31    release 1.3.2, ECO cones     14_eco3       +27.1   0       +12.6   n/a       n/a  n/a
+31    release 1.3.2, top sign-off  sign-off      +27.7   0       +12.4   n/a       0    5,010
+31    release 1.3.2, flat timing   checks        +18.4   0       +11.2   n/a       n/a  n/a
+31    grade top, new run           sign-off      +25.9   0       +16.7   n/a       0    5,048
+31    grade top, new run, flat     checks        +28.7   0       +7.4    n/a       n/a  n/a
+31    release 1.4.1, ECO cones     14_1200_eco3  +20.2   0       +14.9   n/a       n/a  n/a
+31    release 1.4.1, top sign-off  sign-off      +19.2   0       +14.9   n/a       0    5,025
+31    release 1.4.1, flat timing   checks        +25.6   0       +11.6   n/a       n/a  n/a
 ====  ===========================  ============  ======  ======  ======  ========  ===  ============
 
 The WNS of run 01 is the synthesis tool's own estimate of the layout. The top's area
