@@ -261,4 +261,6 @@ lane by the patches in ``eco/``, which the build applies to a copy (the arithmet
 document, Error bound, and the integration notes, Release 1.3). A further change takes
 the same form: a patch with its reason, and a record under ``runs/``. Release 1.3.1
 applies ``eco/crossings_rtl.patch`` and ``eco/crossings_bench.patch`` after them, for the
-crossings of the APB registers (the integration notes, Release 1.3.1).
+crossings of the APB registers (the integration notes, Release 1.3.1), and releases 1.3.2
+and 1.4.1 apply ``eco/phase_rtl.patch`` and ``eco/phase_bench.patch`` after those, for the
+BIST phase in ``STATUS`` at a core reset (the integration notes, Release 1.3.2).
