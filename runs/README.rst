@@ -117,6 +117,8 @@ run   what                         stage         WNS ps  TNS ps  hold    overflo
 31    release 1.4.1, ECO cones     14_1200_eco3  +20.2   0       +14.9   n/a       n/a  n/a
 31    release 1.4.1, top sign-off  sign-off      +19.2   0       +14.9   n/a       0    5,025
 31    release 1.4.1, flat timing   checks        +25.6   0       +11.6   n/a       n/a  n/a
+32    release run, ECO top 1.3.2   sign-off      +27.7   0       +12.4   n/a       0    5,010
+32    release run, ECO top 1.4.1   sign-off      +19.2   0       +14.9   n/a       0    5,025
 ====  ===========================  ============  ======  ======  ======  ========  ===  ============
 
 The WNS of run 01 is the synthesis tool's own estimate of the layout. The top's area

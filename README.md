@@ -16,11 +16,61 @@ The routed tile, the placed top and an IR map of each tile row and rail are in
 the cells that its ECO added in red (`rtu_tile_eco1_cells.png`), and the 1.2 GHz grade's
 routed tile and top (`rtu_tile_1200_routed.png`, `rtu_top_1200_routed.png`) and their
 cells with the SLVT ones in red (`rtu_tile_1200_slvt.png`, which has none, and
-`rtu_top_1200_slvt.png`).
+`rtu_top_1200_slvt.png`), and the cells of release 1.3.2's top with those its ECO added
+in red (`rtu_top_eco3_cells.png`).
 
 ## Status
 
-**Release 1.4 is commit e30c3b2: a 1.2 GHz grade of release 1.3.1, the same function at
+**Releases 1.3.2 and 1.4.1 are commit f0abf29: the BIST phase in `STATUS` at a core
+reset.** A core reset clears both BIST phase flags at the `clk` edge at which it raises
+the notice that crosses to `pclk`. Where a synchronizer resolved one of them late,
+release 1.3.1 could show `BIST_DRAINING` after `BIST_RUNNING`, a phase together with
+`CORE_RESET`, and, in a run that an APB reset had hidden, `BIST_IDLE` at 1 with
+`CORE_RESET` at 0, accepting a start there. `STATUS` now holds a fall that only a reset
+makes for the one edge at which it can come before the notice, and shows only phases that
+the core was in, in their order (the interface document, STATUS). The patches
+`eco/phase_rtl.patch` and `eco/phase_bench.patch` apply after release 1.3.1's, the APB
+unit bench's 700 new trials fail on release 1.3.1's RTL with the late-resolving stand-in
+(`make phase-bench-released`) and pass on the patched RTL, and the same functional ECO
+goes into two routed tops with every other cell held in place (`flow/top_eco.mk`):
+
+- Release 1.3.2 (1.1 GHz) is release 1.3.1's top with the ECO (`flow/eco3.mk`): 23
+  registers changed, 3 flops and 99 gates added, 67 gates removed, no cell moved.
+- Release 1.4.1 (1.2 GHz) is release 1.4's grade top with the ECO
+  (`flow/grade_eco3.mk`): 23 registers changed, 3 flops and 94 gates added, 56 gates
+  removed, no cell moved.
+
+The tiles are release 1.3's and release 1.4's. Both tops give **SIGNOFF PASS** in the
+working tree (layouts of commit f0abf29, rows in `runs/signoff.csv`), and `make
+checks-eco3` and `make checks-1200_eco3` pass every own check. In a fresh clone of
+commit f0abf29, with an empty HOME and an empty build folder, `make signoff`
+(`SIGNOFF_PARALLEL=3 SIGNOFF_JOBS=5`) rebuilt every level with the working tree's DEFs
+byte for byte (the older releases with their released DEFs), gave **SIGNOFF PASS with
+`--release` for all nine configurations**, every record check included, passed every
+own check of releases 1.3, 1.3.1, 1.3.2, 1.4 and 1.4.1 and wrote their hand-off views, in
+2 hours 58 minutes (`runs/32-release-run.rst`). The record is
+`runs/31-release-1.3.2.rst`; the cells the ECO added to release 1.3.1's top are red in
+`doc/images/rtu_top_eco3_cells.png`.
+
+Targets of releases 1.3.2 and 1.4.1 (sign-off with `--record` and the own checks in the
+working tree, run 31; releases 1.3.1 and 1.4 from runs 28 and 29):
+
+| figure | 1.3.1 | 1.3.2 | 1.4 | 1.4.1 | target (1.1 / 1.2 GHz) | met | source |
+|---|---|---|---|---|---|---|---|
+| top setup at SS / hold at FF, sign-off | +27.6 / +12.4 ps | +27.7 / +12.4 ps | +19.1 / +14.9 ps | +19.2 / +14.9 ps | at least +20 / +10, +10 / +10 ps | yes | sign-off `slack` |
+| flat timing, setup at SS / hold at FF | +18.4 / +11.2 ps | +18.4 / +11.2 ps | +25.7 / +11.6 ps | +25.6 / +11.6 ps | at least +15 / +8, +8 / +8 ps | yes | `checks/flat_timing.tcl` |
+| top power at the sustained stream | 151.7 mW | 151.7 mW | 165.3 mW | 165.3 mW | recorded | yes | sign-off `power` |
+| top static IR at peak, worst rail | 1.68% | 1.68% | 1.43% | 1.43% | at most 1.80%, 2.0% | yes | sign-off `ir` |
+| IR at 1.25 times peak, top / worst tile position | 2.18 / 1.40% | 2.18 / 1.40% | 1.82 / 1.47% | 1.82 / 1.47% | at most 3% | yes | `checks/ir_summary.py` |
+| start cells moved | 0 | 0 (102 added, 67 removed) | - | 0 (97 added, 56 removed) | 0 | yes | sign-off `frozen` and `goals` |
+| longest scan chain | 691 | 691, all 36 flushed (the `pclk` chain 215) | 687 | 687, all 36 flushed (the `pclk` chain 215) | at most 700, every chain flushed | yes | `checks/scan_chains.py` |
+| routed top equal to the patched netlist | pass | pass | pass | pass | pass | yes | sign-off `equiv` |
+
+Sign-off's mutant draw passes its bars on both tops and leaves four survivors in the new
+logic, which only a synchronizer that resolves late sets acting; the APB bench with the
+late-resolving stand-in kills all four (`make phase-mutants`, in `make ci`; run 31).
+
+**Release 1.4 (superseded by release 1.4.1) is commit e30c3b2: a 1.2 GHz grade of release 1.3.1, the same function at
 833 ps in the same outlines, pins and bump map, built again from release 1.3.1's sources
 with SLVT cells on the few cones that need them.** Its configurations
 (`signoff/rtu_tile_1200.toml`, `signoff/rtu_top_1200.toml`), constraints, flow settings
@@ -63,7 +113,7 @@ grade's final netlists; DRC and LVS pass at both levels. The top's setup target 
 missed in three attempts in run 26 (best +4.3 ps), and was met only once the top's grid
 was made denser for its supply, for a reason not traced.
 
-**Release 1.3.1 is commit e30c3b2: release 1.3 with two clock-domain crossings of the
+**Release 1.3.1 (superseded by release 1.3.2) is commit e30c3b2: release 1.3 with two clock-domain crossings of the
 APB registers mended**: a core reset that begins while `STATUS` still shows `CORE_RESET` for the one
 before is now confirmed by the APB side before the core leaves it, and `BIST_DRAINING`
 and `BIST_RUNNING` cross as a Gray-coded pair, so that no start is accepted during a run
@@ -186,12 +236,18 @@ Open and noted:
   not traced (run 26). The tile's hold repair takes the kit's delay cells, which the
   kit's own list bars with the other fractional-drive cells (run 29). The grade's SLVT
   filler and decap cells (864 at the top) carry no leakage in the kit's views.
-- Release 1.3.1: a core reset in a BIST run's first march element clears both phase
-  flags at one edge, and a synchronizer that resolves late can show `BIST_DRAINING` at
-  one `pclk` edge (the interface document, STATUS). The ECO's cones were found by
-  simulation with some inputs held for one register that random vectors missed; the
-  routed top's equality with the patched netlist rests on sign-off's equivalence check,
-  which passes (run 28).
+- Releases 1.3.1 to 1.4.1: the ECOs' cones are found by simulation, with inputs held for
+  registers that random vectors miss. Release 1.3.2's first ECO missed five registers
+  behind a `CONTROL` write, and sign-off's `equiv`, `rtl` and `gatesim` failed it; with a
+  second set of held inputs they were found. The routed tops' equality with the patched
+  netlists rests on sign-off's equivalence check, which passes (runs 28 and 31).
+- Release 1.3.2: the start handshake and the snapshot's end also read two synchronized
+  bits that a core reset changes at one edge (the start's or the snapshot's acknowledge
+  and the notice). Their readings give what plain synchronizers give for the same reset
+  seen one `pclk` edge later, as argued in run 31; no bench case aims at them. A reset
+  that comes while the clk half still takes an APB reset as its confirmation is never
+  seen by the APB side, and there `STATUS` may show the run's phase one edge longer than
+  plain synchronizers would.
 
 - Sign-off's `frozen` check refuses a start layout equal to the final one byte for byte,
   which the unchanged top is, and it reads no database of the layout tool in use. The
@@ -258,13 +314,16 @@ Open and noted:
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks of every landing, also run by `.ci/run` (about 16 minutes, the grade's early checks and the unit benches included) |
-| `make unit-benches` | the unit benches of the APB registers (plain synchronizers and the late-resolving stand-in) and of the spine, on release 1.3.1's sources |
+| `make ci` | the checks of every landing, also run by `.ci/run` (about 16 minutes, the grade's early checks, the unit benches and the phase bench's failing runs included) |
+| `make unit-benches` | the unit benches of the APB registers (plain synchronizers and the late-resolving stand-in) and of the spine, on release 1.3.2's sources |
+| `make phase-bench-released`, `make phase-mutants` | the APB bench of release 1.3.2 on release 1.3.1's RTL and on the four mutants that survive sign-off's draw in the new logic, each of which must fail (in `make ci`) |
 | `make eco2-final`, `make checks-eco2` | the ECO of release 1.3.1 on the routed top, and the own checks on its design |
+| `make eco3-final`, `make checks-eco3`, `make handoff-eco3` | the ECO of release 1.3.2 on release 1.3.1's routed top, its own checks and hand-off views |
+| `make 1200_eco3-final`, `make checks-1200_eco3`, `make handoff-1200_eco3` | the same ECO on release 1.4's grade top (release 1.4.1), its own checks and hand-off views |
 | `make model-test` | unit tests of the reference model |
 | `make flow-tile`, `make tile-final` | the tile through placement, then to GDS and its views |
 | `make flow-top`, `make top-final` | the top through placement, then to GDS |
-| `make signoff` | release 1.2, its ECO (release 1.3), the ECO of its top (release 1.3.1) and the 1.2 GHz grade from a clean checkout, sign-off of all seven configurations with the release bars (`SIGNOFF_PARALLEL` runs side by side), the own checks and hand-off of releases 1.3, 1.3.1 and the grade |
+| `make signoff` | release 1.2, its ECO (release 1.3), the ECOs of its top (releases 1.3.1 and 1.3.2), the 1.2 GHz grade (release 1.4) and its ECO (release 1.4.1) from a clean checkout, sign-off of all nine configurations with the release bars (`SIGNOFF_PARALLEL` runs side by side), the own checks and hand-off of releases 1.3, 1.3.1, 1.3.2, 1.4 and 1.4.1 |
 | `make handoff` | databases, DEF, GDS, LEF, Liberty, netlists, SPEF per corner, SDCs, IR maps, BIST runs, scan tables and a MANIFEST in `build/handoff` |
 | `make doc-images` | the layout pictures in `doc/images` |
 | `make checks` | the own checks beside sign-off (run with `-k`) |
